@@ -1,12 +1,12 @@
 source $::env(PROJECT_DIR)/flow/lib/checks.tcl
 source $::env(PROJECT_DIR)/flow/lib/scan.tcl
 
-# two chains of equal length, the west half and the east half
-set keyed [lmap inst [scan_flops clk] { list [lindex [$inst getLocation] 0] $inst }]
-set flops [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+# two chains of equal length along one path of 5 um stripes from west to east
+set keyed [lmap inst [scan_flops clk] { list {*}[$inst getLocation] $inst }]
+set flops [scan_order $keyed [ord::microns_to_dbu 5]]
 set half [expr {[llength $flops] / 2}]
-scan_stitch {scan_in[0]} {scan_out[0]} [scan_order [lrange $flops 0 [expr {$half - 1}]] 4]
-scan_stitch {scan_in[1]} {scan_out[1]} [scan_order [lrange $flops $half end] 4]
+scan_stitch {scan_in[0]} {scan_out[0]} [lrange $flops 0 [expr {$half - 1}]]
+scan_stitch {scan_in[1]} {scan_out[1]} [lrange $flops $half end]
 
 check_constraints {}
 check_macros

@@ -77,20 +77,16 @@ proc scan_flops {clock} {
     return $flops
 }
 
-# Flops are taken in vertical stripes, down the first stripe and up the next, so that a chain with an
-# even number of stripes starts and ends on the same edge.
-proc scan_order {flops stripes} {
-    set xs [lmap inst $flops { lindex [$inst getLocation] 0 }]
-    set low [tcl::mathfunc::min {*}$xs]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - $low + 1}]
-    set keyed {}
-    foreach inst $flops {
-        lassign [$inst getLocation] x y
-        set stripe [expr {int(($x - $low) * $stripes / $width)}]
-        set height [expr {$stripe % 2 == 0 ? -$y : $y}]
-        lappend keyed [list $stripe $height $inst]
+# Flops are taken in stripes across a path, down one stripe and up the next, so that every link of a
+# chain stays inside a stripe or steps into the next one. Each entry is {position y flop}.
+proc scan_order {keyed stripe} {
+    set entries {}
+    foreach entry $keyed {
+        lassign $entry position y flop
+        set column [expr {int(floor(double($position) / $stripe))}]
+        lappend entries [list $column [expr {$column % 2 == 0 ? -$y : $y}] $flop]
     }
-    lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] { lindex $entry 2 }
 }
 
 set ::scan_chains {}
