@@ -44,7 +44,7 @@ tile-globalplace: tile-floorplan
 
 tile-place: tile-globalplace
 	$(call stage,dmsr_tile,place) $(TILE)/3_place.odb -after globalplace -section placement \
-		flow/dmsr_tile/detail_place.tcl flow/lib/checks.tcl \
+		flow/dmsr_tile/{detail_place,fanout}.tcl flow/lib/{checks,fanout}.tcl \
 		-- $(call orfs,dmsr_tile) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 tile-cts: tile-place

@@ -26,11 +26,13 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # floorplan
-# resized once after the first placement: its 8,711 um2 of cells, taps and macros, with 3% more
-# logic for the clock tree and hold buffers, over 0.53 at 1.6:1; whole rows, and the north edge on
-# the 2.16 um grid of rows and M4 tracks so that the macro pins sit on track
-export DIE_AREA = 0 0 167.616 105.840
-export CORE_AREA = 2.160 1.620 165.456 103.680
+# resized from the first placement: its 8,711 um2 of cells, taps and macros, with 3% more logic for
+# the clock tree and hold buffers, over 0.53 at 1.6:1; and again from run 008, whose routed tile held
+# 9,073 um2 at 54.4%, to 165.024 x 103.680 um; whole rows, the north edge on the 2.16 um grid of rows
+# and M4 tracks so that the macro pins sit on track, and a die width that keeps the tile pitch at the
+# top (die width plus 12 um) on the M5 grid and divisible into 16 M7 strap pitches
+export DIE_AREA = 0 0 169.344 108.000
+export CORE_AREA = 2.160 2.160 167.184 105.840
 export FOOTPRINT_TCL = $(DESIGN_DIR)/floorplan.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lib/constraints.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan.tcl
@@ -44,6 +46,7 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/fanout.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/detail_place.tcl
 
 # clock tree
