@@ -115,11 +115,11 @@ that does not exist yet is marked as such.
        straps, about 0.7% at a 60 um pitch, counted in neither level's
        share.
      - medium
-     - The top's M7 straps cross every tile at 10.8 um pitch for each net,
+     - The top's M7 straps cross every tile at 11.334 um pitch for each net,
        which brings that drop to about 0.02%, and the tile's IR check is fed
        only at the M7 via points.
-     - the tile's sign-off IR run with those source points (the sign-off
-       configuration gives none yet)
+     - the tile's sign-off IR run with those source points
+       (``signoff/dmsr_tile.sources.toml``; runs 008 and 013)
    * - R12
      - A core sized from the synthesised area reads about 54.5% once taps,
        repair, clock and hold buffers are placed, against 53%.

@@ -896,27 +896,33 @@ of cells and taps for the clock tree and hold buffers:
 The core is rounded to whole rows, with its north edge on the 2.16 um grid
 of the rows and the M4 tracks so that the macro pins sit on track.
 
-.. list-table:: Tile outline (run 002)
+The first routed tile (run 008) measured 54.4%, 9,073 um2 of cells, taps
+and macros, so the outline was resized a second time to hold that area at
+53%. The die width is chosen so that the tile pitch at the top (die width
+plus a 12 um channel) lies on the M5 track grid and divides into 16 pitches
+of the top's M7 straps on the 1 nm grid.
+
+.. list-table:: Tile outline (second resize, from run 008)
    :header-rows: 1
 
    * - item
      - value
    * - die
-     - 167.616 x 105.840 um
+     - 169.344 x 108.000 um
    * - core
-     - (2.160, 1.620) to (165.456, 103.680), 163.296 x 102.060 um, 1.600:1,
-       16,666 um2
-   * - placed utilisation
-     - 52% (8,732 um2)
-   * - slow-corner timing at placement
-     - WNS 0, worst slack +26 ps (an estimate)
+     - (2.160, 2.160) to (167.184, 105.840), 165.024 x 103.680 um, 1.592:1,
+       17,110 um2
+   * - routed utilisation
+     - see run 013 in runs/
 
-The figures of runs 001 and 002 rest on the typical-only Liberty of the SRAM
-macros and are estimates. The routed utilisation has not been measured yet.
+The first outline (run 002) was 167.616 x 105.840 um with a core of 163.296
+x 102.060 um, placed at 52% and routed at 54.4% (run 008). The figures of
+runs 001 and 002 rest on the typical-only Liberty of the SRAM macros and are
+estimates.
 
 The macros form three columns of 16.72 x 84 um: LB over W0, W1 over W2, and
 FB alone. All three stand flush with the north edge of the core, which
-leaves an 18.06 um strip along the south edge for the wires that cross the
+leaves a 19.68 um strip along the south edge for the wires that cross the
 columns and for the clock. No macro is rotated by 90 degrees, because the
 macro pins are on M4 and would then face across the routing direction. The
 FB column stands at least 18 um west of the east core edge and the W1 and W2
@@ -948,8 +954,8 @@ segment gets a tap.
    * - 126.36 to 143.08
      - FB
      - R0, pins west
-   * - 143.08 to 165.456
-     - ``dmsr_layer2_post``, ``dmsr_tx`` (22.38 um)
+   * - 143.08 to 167.184
+     - ``dmsr_layer2_post``, ``dmsr_tx`` (24.10 um)
      -
 
 The standard cells are placed by the placer, and the table gives the logic
@@ -966,7 +972,7 @@ new feature eastward and the clock.
      - place
    * - west
      - ``s_raw_*`` (20)
-     - south end, below LB and W0 (y 1.62 to 19.68 um)
+     - south end, below LB and W0 (y 2.16 to 21.84 um)
    * - east
      - ``m_blk_*`` (123)
      - the northmost 16 um of the edge
@@ -990,9 +996,9 @@ south row 0.024 um off it, so that the pins of both rows stay on track.
 Tiles 0 to 3 form the north row, west to east, in the normal orientation.
 Tiles 4 to 7 form the south row, mirrored about the x axis (MX), so that
 their configuration edges face the south margin and their raw and clock pins
-face the middle channel. The die is 5 x 12 + 4 x 167.616 = 730.464 um wide
-and 3 x 11.976 + 2 x 105.840 = 247.608 um high, 180,868 um2, of which the
-tiles cover 78%. The core keeps two rows from the die edge.
+face the middle channel. The die is 5 x 12 + 4 x 169.344 = 737.376 um wide
+and 3 x 11.976 + 2 x 108.000 = 251.928 um high, 185,765 um2, of which the
+tiles cover 79%. The core keeps two rows from the die edge.
 
 The floorplan holds two groups of logic in placement regions: the 123
 east-edge clamps of each tile, with the tile's copy of the clamp register,
@@ -1076,7 +1082,9 @@ pins, named ``VDD`` and ``VSS`` inside the tile, and the top connects each
 tile's ``VDD`` to ``VDD_TILE``. The SRAM supply pins on M4 take the M5
 straps that cross them. The top has the same rails and M5 and M6 straps for
 ``VDD`` and ``VSS`` in its channels and margins, M7 straps of ``VDD_TILE``,
-``VSS`` and ``VDD`` across the die at 10.8 um pitch for each net, which feed
+``VSS`` and ``VDD`` across the die at 11.334 um pitch for each net (a
+sixteenth of the tile pitch, so that every tile is fed at the same points),
+which feed
 the tiles' M6 pins, and M8 and M9 straps of all three nets at 12.5 um pitch,
 so that every bump at 50 um pitch lands on a strap of its net. ``VDD_TILE``
 bumps sit only over the tiles.
@@ -1106,11 +1114,11 @@ The tile's check is to be fed only at the M7 via points, so that the drop
 along the tile's M6 straps between two top straps counts in the tile's share
 (finding R11 of *Portumna-DMSR design review*). That drop grows with the
 square of the strap pitch. It is about 0.7% at a 60 um pitch and 20 mW a
-tile, and about 0.02% at the 10.8 um pitch of the top's M7 straps, which
+tile, and about 0.02% at the 11.334 um pitch of the top's M7 straps, which
 leaves nearly all of the tile's 0.6% for M5 and below, the vias and local
-peaks. Neither sign-off configuration gives source points yet. Until they
-do, the tile's check is fed over its whole M6 pins and leaves this small
-part out. The macros count 1.5 mW for each 256x64 and 2.5 mW for each
+peaks. Both sign-off configurations take their source points from
+``signoff/NAME.sources.toml``, which ``make power-sources`` writes from the
+top's floorplan (``scripts/power_sources.tcl``). The macros count 1.5 mW for each 256x64 and 2.5 mW for each
 256x128, which is 8.5 mW a tile and 68 mW for the engine.
 
 Cells and layers

@@ -27,12 +27,12 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # floorplan
-# two rows of four tiles (167.616 x 105.840 um) with 12 um vertical channels and west and east
+# two rows of four tiles (169.344 x 108.000 um) with 12 um vertical channels and west and east
 # margins, and 11.976 um for the middle channel and the north and south margins, which puts the north
 # row on the M4 grid and the mirrored south row 0.024 um off it, so that the pins of both stay on track;
 # the core keeps two rows from the die edge, so that its outer rails lie inside the die
-export DIE_AREA = 0 0 730.464 247.608
-export CORE_AREA = 0.540 0.540 729.918 247.050
+export DIE_AREA = 0 0 737.376 251.928
+export CORE_AREA = 0.540 0.540 736.830 251.370
 export FOOTPRINT_TCL = $(DESIGN_DIR)/floorplan.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lib/constraints.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan.tcl
@@ -49,6 +49,9 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/detail_place.tcl
 
 # clock tree
+# strong LVT buffers cut the spread of the register clocks along the margins and channels, and with
+# it the hold endpoints after the tree, by a fifth against the stock list (run 012)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10

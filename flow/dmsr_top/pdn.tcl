@@ -12,10 +12,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.1 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 
-# M7 straps cross every tile at 11.226 um, a sixteenth of the tile pitch of 179.616 um, so that every
+# M7 straps cross every tile at 11.334 um, a sixteenth of the tile pitch of 181.344 um, so that every
 # tile sees its M6 pins fed at the same points; a VDD_TILE and a VSS strap stand either side of each
 # tile's centre line
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 11.226 -offset 4.938 -nets {VDD_TILE VSS VDD}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 11.334 -offset 4.938 -nets {VDD_TILE VSS VDD}
 
 # M8 and M9 mesh for all three supplies; every bump at 50 um pitch lands on a strap of its net
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 12.5 -offset 2.0 -nets {VDD_TILE VSS VDD}
