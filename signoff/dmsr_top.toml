@@ -79,7 +79,7 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# the hardened tile, by its views from the placed tile until it is routed
+# the hardened tile, by the views of the routed tile, one corner a session
 [[macro]]
 name = "dmsr_tile"
 lef = "build/dmsr_tile/abstract/dmsr_tile.lef"
