@@ -62,3 +62,32 @@ tile was run again with ``--record`` (below). The shorter scan links cost
 about 280 more hold buffers, because short links no longer hide the skew
 between neighbouring flops; the tile's hold margin at sign-off is thin
 (+0.4 ps), and flat timing at the top is where it is judged next.
+
+The recording run (``signoff run signoff/dmsr_tile.toml -j 3 --record``,
+after the electrical and record rows left signoff/pending)::
+
+   SIGNOFF PASS dmsr_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures of the recording run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +64.2 / +193.7 / +235.9 ps
+   * - hold slack, func and shift, SS / TT / FF
+     - +21.8 / +11.2 / +0.4 ps
+   * - setup slack, shift, SS
+     - +3,720.8 ps
+   * - static IR drop at the workload (estimate)
+     - 0.332% (2.32 mV) of the 0.6% share
+   * - power at the workload (estimate)
+     - 40.4 mW, of which 22.6 mW in the SRAM macros
+   * - utilisation, cells
+     - 53.02%, 34,719 placed cells
+   * - DRC
+     - 0 (20,750 markers of the kit's stock classes)
+   * - mutants killed, of control mutants
+     - 96.7%, 95.0%
+
+Its figures are in runs/signoff.csv.
