@@ -153,12 +153,16 @@ check-channels: top-floorplan
 	openroad -exit -no_init -no_splash -threads 4 scripts/check_channels.tcl
 
 clock-report: tile-eco top-final
-	for level in dmsr_tile dmsr_top; do for corner in slow fast; do CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner \
-		openroad -exit -no_init -no_splash -threads 4 scripts/clock_report.tcl || exit 1; done; done
+	for corner in slow fast; do \
+		CLOCK_LEVEL=dmsr_tile CLOCK_CORNER=$$corner CLOCK_DB=$(BUILD)/dmsr_tile/eco.odb \
+			openroad -exit -no_init -no_splash -threads 4 scripts/clock_report.tcl || exit 1; \
+		CLOCK_LEVEL=dmsr_top CLOCK_CORNER=$$corner CLOCK_DB=$(TOP)/6_final.odb \
+			openroad -exit -no_init -no_splash -threads 4 scripts/clock_report.tcl || exit 1; \
+	done
 
 flat-timing: tile-eco top-final
-	FLAT_CORNER=slow sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl
-	FLAT_CORNER=fast sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl
+	for corner in slow fast; do FLAT_CORNER=$$corner FLAT_TILE_DB=$(BUILD)/dmsr_tile/eco.odb FLAT_TOP_DB=$(TOP)/6_final.odb \
+		sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl || exit 1; done
 
 # the project's own checks on the routed levels
 .PHONY: own-checks
@@ -225,6 +229,6 @@ handoff: tile-eco tile-abstract top-final
 # layout pictures in runs/
 .PHONY: pictures
 
-pictures: tile-final top-place
+pictures: tile-final top-final
 	ODB=$(TILE)/6_final.odb PNG=runs/tile_routed.png RESOLUTION=0.28 QT_QPA_PLATFORM=offscreen openroad -no_init scripts/layout_png.tcl
-	ODB=$(TOP)/3_place.odb PNG=runs/top_placed.png RESOLUTION=1.6 QT_QPA_PLATFORM=offscreen openroad -no_init scripts/layout_png.tcl
+	ODB=$(TOP)/6_final.odb PNG=runs/top_routed.png RESOLUTION=1.2 QT_QPA_PLATFORM=offscreen openroad -no_init scripts/layout_png.tcl

@@ -114,3 +114,12 @@ estimate, both corners loaded, so the arrivals below are the early ones).
 
 The strong buffers went into the top's flow (``CTS_ARGS``), with the hold
 repair allowed up to 40% of the cells in buffers.
+
+A further trial split the register clock into three nets, one a strip (north
+margin, south margin, middle channel with the vertical channels joining the
+nearest), each behind a BUFx24 root, and gave every clock net its own tree
+(``-clk_nets``). The strips' own spreads fell to 63 to 75 ps, but the
+vertical channels' input stages spread over 158 ps and the hold endpoints
+only fell from 2,052 to 1,899, and six tile clock pins lost their clock in
+that session. It was not kept: the hold misses that the flow leaves are
+repaired on the routed top instead (``flow/dmsr_top/eco.tcl``).

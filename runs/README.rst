@@ -128,3 +128,23 @@ corner. A run that decided something has a record beside this table.
      - 60,087 (fifth extra iteration)
      -
      - 35,864 own cells
+   * - 012
+     - top
+     - 8e91fa0 database read again; then ffd4b53 and c53c0c6 on run 007's views
+     - global route in a scratch session; clock tree trials
+     - 0 (placed)
+     - 0 (placed)
+     - -89.0 (after the tree)
+     - 543,722 before, 5,752 after the scan order fix
+     -
+     - 474,665 um of wire after
+   * - 013
+     - tile
+     - eaa830a
+     - GDS, whole sign-off, SIGNOFF PASS (recorded)
+     - +64.2
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 4,783 cells, 53.02% of the core

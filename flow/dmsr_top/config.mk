@@ -57,6 +57,10 @@ export POST_CTS_TCL = $(DESIGN_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+# The flow's repair after global routing could not clear the hold misses between the ring_clk
+# branches and ran on for over half an hour without moving the worst of them (run 014), so the top
+# goes to detailed routing as its tree left it.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # finishing
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/dmsr_tile_typical.lib
