@@ -121,6 +121,10 @@ sta="sta -no_init -no_splash -exit scripts/flat_timing.tcl"
 flat="env FLAT_TILE_DB=$log/flat/dmsr_tile.odb FLAT_TOP_DB=$log/flat/dmsr_top.odb FLAT_BUILD=$log/flat FLAT_SDC=$cases/flat/func.sdc"
 expect flat-slow pass '^flat_timing slow: PASS' $flat FLAT_CORNER=slow $sta
 expect flat-fast pass '^flat_timing fast: PASS' $flat FLAT_CORNER=fast $sta
+mkdir -p "$log/flat/partial"
+cp "$log/flat/dmsr_tile.v" "$log/flat/dmsr_tile.spef" "$log/flat/dmsr_top.v" "$log/flat/partial/"
+awk '/^\*D_NET/ { nets++ } nets < 2' "$log/flat/dmsr_top.spef" > "$log/flat/partial/dmsr_top.spef"
+expect flat-unannotated fail '^FAIL [0-9]+ drivers without parasitics' $flat FLAT_INPUTS=$log/flat/partial $sta
 expect flat-setup fail '^FAIL setup slack -[0-9.]+ ps' $flat FLAT_SDC=$cases/flat/short_period.sdc $sta
 expect flat-unrouted fail '^FAIL writing the dmsr_top netlist and parasitics failed' \
     $flat FLAT_TOP_DB=$log/flat/dmsr_top.placed.odb FLAT_BUILD=$log/flat/unrouted $sta

@@ -143,9 +143,14 @@ foreach line [split $annotation \n] {
     if {[regexp {^Found \d+ unannotated drivers} $line]} { set listing 1; continue }
     if {[regexp {^Found \d+ partially unannotated drivers} $line]} { set listing 2; continue }
     if {![regexp {^ (\S+)$} $line -> name] || !$listing} continue
-    # an output left open has no net to annotate
+    # an output left open, or on a net that nothing reads (the tree's dummy loads), has no wire to annotate
     set pin [get_pins -quiet $name]
-    if {[llength $pin] == 1 && [llength [get_nets -quiet -of_objects $pin]] == 0} continue
+    if {[llength $pin] == 1} {
+        # an open pin gives an empty list or a null net, depending on how the netlist left it
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 0 || [catch {get_full_name $net}]} continue
+        if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} continue
+    }
     lappend missing $name
 }
 puts "unannotated drivers: [llength $missing][expr {[llength $missing] ? ", first [join [lrange $missing 0 4] {, }]" : ""}]"
