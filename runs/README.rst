@@ -148,3 +148,13 @@ corner. A run that decided something has a record beside this table.
      - 0
      - 0
      - 4,783 cells, 53.02% of the core
+   * - 014
+     - top
+     - c53c0c6 with 1c7572b's routing setting
+     - GDS, whole sign-off (fails: electrical, slack, clocks, IR, gate simulation)
+     - -186.2
+     - -307 (sign-off, SS)
+     - -145.0 (FF)
+     - 0
+     - see runs/014
+     - 31,146 own cells
