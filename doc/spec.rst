@@ -850,7 +850,8 @@ chains are split by clock. Shift runs at 100 MHz on both clocks.
    * - tile
      - 2
      - ``scan_in[1:0]``, ``scan_out[1:0]`` on the north edge
-     - the west and the east half of the tile's flops, in the tile clock
+     - the first and the second half of the tile's flops along the path
+       below, in the tile clock
    * - top, tiles
      - 16
      - chain ports 2k and 2k + 1 to tile k
@@ -858,15 +859,21 @@ chains are split by clock. Shift runs at 100 MHz on both clocks.
    * - top, own clk logic
      - 3
      - chain ports 16 to 18
-     - the west, middle and east third of the top's clk flops
+     - the first, second and third part of the top's clk flops along the
+       path below (about the north margin, the south margin and the middle
+       channel)
    * - top, ring logic
      - 1
      - chain port 19
      - every ring_clk flop
 
-Each chain takes its flops in four vertical stripes, down one stripe and up
-the next, so that it starts and ends on the same edge. The top has 20 chain
-ports. A tile's ``scan_out`` reaches its top port through its clamp, which
+A chain takes its flops in narrow vertical stripes along a path, down one
+stripe and up the next, so that every link stays inside a stripe or steps
+into the next one. In the tile the path runs west to east in 5 um stripes.
+The top's flops lie in three long strips, and its path runs through the
+north margin from west to east, the south margin from east to west and the
+middle channel from west to east, in 4 um stripes, with each flop of a
+vertical channel in the nearest strip. The top has 20 chain ports. A tile's ``scan_out`` reaches its top port through its clamp, which
 ``scan_mode`` holds open. The controller's flops shift on one of chains 16
 to 18 without effect on the rail or the tile clock, because ``scan_mode``
 holds ``tile_pwr_req`` high, passes the tile clock and opens the clamps.
