@@ -21,6 +21,10 @@ the tiles' views or on the SRAMs' typical-only Liberty are estimates.
    * - global route
      - no overflow after 17 extra iterations, 483,650 um
 
+The verdict of the whole run::
+
+   SIGNOFF FAIL dmsr_top (not signed off): 23 passed; failed: gatesim, ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The tool's own lines of the first global route, whose repair was stopped::
 
    [INFO GRT-0018] Total wirelength: 483650 um
@@ -61,8 +65,16 @@ scripts beside it.
      - result
    * - placement, size, design, structure, parasitics, corners, crossings,
        grid, macros, bench, equivalence, coverage, exceptions, constrained,
-       sdc, power, routing, mutants, LVS
+       sdc, power, routing, mutants, LVS, rtl, goals
      - pass
+   * - DRC
+     - pass, on 385 of the die's 1,924 windows that sign-off drew (251,257
+       markers in the kit's stock classes are not judged), 62 minutes
+   * - levels
+     - not applicable: the top's ``[[macro]]`` entry for the tile names no
+       GDS, so the tile counts as a black box at the top
+   * - record
+     - error: no row for the top in runs/signoff.csv
    * - electrical
      - 113 slew misses at SS, worst 3.857 ns at the loader clock gates' SE
        pins, all on the unbuffered ``scan_mode`` net (79 pins)
@@ -107,3 +119,8 @@ VDD drop needs more always-on bumps and a stronger feed into the middle
 channel. The gate-simulation miss needs its cause confirmed first; the
 clamp copies of the power controller, which have no reset, are the first
 candidate.
+
+The four-state reload run of the top's synthesised netlist with the tiles'
+RTL (``make check-xstate-netlist``, 48 minutes beside the sign-off run)
+passed: 151,353 cycles with no unknown output, and 960 blocks in 4 rows of
+every tile match the model.

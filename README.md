@@ -10,47 +10,46 @@ configuration ring and sequences the tiles' switched rail.
 
 ![Routed tile](runs/tile_routed.png)
 
-The routed tile of run 008: the raw line buffer over weight macro W0 on the
+The routed tile of run 013: the raw line buffer over weight macro W0 on the
 west edge, W1 over W2, the feature buffer, and the block register along the
 east edge (made with scripts/layout_png.tcl, as `make pictures` does, from
-the routed database). runs/ also holds the top after its clock tree (run
-009).
+the routed database). runs/top_routed.png shows the routed top of run 014,
+eight tiles in two rows of four.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 6d7fb63. The
-tile has been built to GDS twice with whole `signoff run`s (runs 007 and
-008); with the flow of commit 8e91fa0 (run 008) it gives SIGNOFF OPEN, with
-slews on one net, two scan port buffers and the record open, and every miss
-in signoff/pending. The top has been built through the clock tree with the
-routed tile's views, and its global routing did not clear its overflow (run
-009); its routing, GDS and whole sign-off run are the next work. Figures
-below come from the runs named in each row
-(runs/README.rst gives each run's commit) and, for the function checks,
-from `.ci/run` at commit b3d8322. Figures that rest on the kit's
-typical-only SRAM Liberty or on a tile's views are estimates.
+The tile is **signed off**: run 013 (flow of commit eaa830a, RTL frozen at
+commit 6d7fb63) gave SIGNOFF PASS with every check, recorded in
+runs/signoff.csv. The engine as a whole is **not signed off**. The top of run 014 has been routed to GDS with the tile placed eight times
+and given its first whole `signoff run`, which fails on slews, timing,
+clock skew, IR drop and one gate simulation; every miss stands in
+signoff/pending with its figure and cause.
+Figures below come from the runs named in each row (runs/README.rst gives
+each run's commit) and, for the function checks, from a run of the CI
+command at commit bd72bc0. Figures that rest on the kit's typical-only SRAM
+Liberty or on the tile's views are estimates.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile routed and extracted: +23.6 ps; top placed: WNS 0 | runs 008, 009 |
-| hold at FF | 0 | tile routed: +4.0 ps; top after the tree: repaired with 6,123 buffers, -9.7 ps left at the flow's estimate | runs 008, 009 |
-| ring clock, asynchronous | 100 MHz | constrained in func and tiles_off; crossings pass on the placed top | run 006 |
-| scan shift | 100 MHz | tile: 2 chains of 2,195 flops shift correctly, shift mode timed and met; top after its tree: all 20 chains (41,296 flops) shift correctly (`scripts/scan_shift`) | runs 008, 009 |
-| clock insertion and skew | recorded at each level | tile: 170.5 ps mean, 5.9 ps skew at SS (`scripts/clock_report.tcl`); top: after its tree, 407 to 518 ps at FF on the top's registers, 327 to 341 ps at the tile pins (estimate) | runs 008, 010 |
-| clock uncertainty | setup 30 ps, hold 10 ps | in every mode's SDC; sign-off sdc passes on the tile | run 008 |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile signed off: setup +64.2 ps; top routed and extracted: -186.2 ps on 6 endpoints (open) | runs 013, 014 |
+| hold at FF | 0 | tile signed off: +0.4 ps; top: -145.0 ps on 1,504 endpoints, mostly ring_clk scan links (open) | runs 013, 014 |
+| ring clock, asynchronous | 100 MHz | constrained in func and tiles_off; crossings pass on the routed top | run 014 |
+| scan shift | 100 MHz | tile: 2 chains of 2,195 flops shift correctly (`scripts/scan_shift`), shift mode met at sign-off; top: all 20 chains (41,296 flops) shift correctly on the routed netlists of the top and the tile | runs 013, 014 |
+| clock insertion and skew | recorded at each level | tile: 170.4 ps mean, 7.2 ps skew at SS, 103.1 ps and 4.7 ps at FF (`scripts/clock_report.tcl`); top at SS: clk 326.1 ps mean, 38.2 ps skew, ring_clk 306.3 ps and 59.9 ps; port skew 55.6 ps against 50 ps on 2 registers (open) | runs 013, 014 |
+| clock uncertainty | setup 30 ps, hold 10 ps | in every mode's SDC; sign-off sdc passes on the tile | run 013 |
 | I/O budgets | raw 450 ps, RGB 500 ps, ring 5 ns | in the SDC at the mean clock arrival | CI |
 | modes | func, tiles_off, shift | an SDC each at the top, func and shift at the tile | CI |
 | pixel period (peak run) | at most 60 cycles | 53 (top), 45 (tile) | both benches |
 | latency | tile 76, ports to ports 88 cycles | 64 and 71, exact in every checking run | both benches |
-| SLVT share | at most 28% of cells a level | tile 24.6% routed; top 14.4% placed | runs 008, 009, `scripts/check_vt.py` |
-| tile utilisation and aspect | 53% routed, 1.6:1 | 54.4% (open), 1.600:1 | run 008, `scripts/check_floorplan.tcl` |
-| top channels and margins | at most 12 um | 12.000 um widest | run 009, `scripts/check_channels.tcl` |
-| routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile wires on M1-M6, no router marker | run 008 |
-| static IR drop | 3% at 1.25 x workload power (0.6% tile and 1.8% top at workload) | tile: 0.350% at the workload (sign-off), 0.44% at 1.25 times it against its 0.75% share (`scripts/ir_scaled.tcl`), fed at the top's M7 vias; estimates, from typical-only SRAM power; top: not run | run 008 |
-| every tile output clamped | 1,048 clamps | 1,048 of 1,048 on the placed top | run 006, `scripts/check_clamps.py` |
-| four-state runs | no control output unknown after reset; no top output unknown with tile outputs unknown | RTL runs pass; the synthesised top netlist with the tiles' RTL passes, and 960 blocks of every tile match the model | `scripts/xstate` |
-| tile cells | about 26,000 planned | 33,302 synthesised, 34,705 routed | run 008 |
-| bench, coverage, mutants | locked bars | pass at both levels: tile 100%/100% and top 99.0%/99.0% of lines/branches, mutants 29 of 30 at each level | `.ci/run` at b3d8322 |
+| SLVT share | at most 28% of cells a level | tile 24.9% routed; top 17.3% routed | runs 013, 014, `scripts/check_vt.py` |
+| tile utilisation and aspect | 53% routed, 1.6:1 | 53.02%, 1.592:1 | run 013, `scripts/check_floorplan.tcl` |
+| top channels and margins | at most 12 um | 12.000 um widest | run 014, `scripts/check_channels.tcl` |
+| routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile wires on M2-M6, no router marker; top routed on M2-M7 to 0 router markers, LVS passes; DRC passes on 385 of 1,924 windows that sign-off drew | runs 013, 014 |
+| static IR drop | 3% at 1.25 x workload power (0.6% tile and 1.8% top at workload) | tile: 0.332% at the workload (sign-off), 0.41% at 1.25 times it against its 0.75% share (`scripts/ir_scaled.tcl`), fed at the top's M7 vias; estimates, from typical-only SRAM power; top at the workload (sign-off): VDD 16.0% against 1.8% (open); at 1.25 times (`scripts/ir_scaled.tcl`): VDD 20.0%, VSS 3.29% and VDD_TILE 2.21% against 2.25% (open for VDD and VSS) | runs 013, 014 |
+| every tile output clamped | 1,048 clamps | 1,048 of 1,048 on the routed top | run 014, `scripts/check_clamps.py` |
+| four-state runs | no control output unknown after reset; no top output unknown with tile outputs unknown | RTL runs pass; the synthesised top netlist of run 014 with the tiles' RTL passes (151,353 cycles, no unknown output), and 960 blocks in 4 rows of every tile match the model | `scripts/xstate`, run 014 |
+| tile cells | about 26,000 planned | 33,302 synthesised, 34,719 routed | run 013 |
+| bench, coverage, mutants | locked bars | pass at both levels: tile 100%/100% and top 99.0%/99.0% of lines/branches, mutants 29 of 30 killed at each level | CI command at bd72bc0, runs 013 and 014 |
 
 
 ## Closed and open
@@ -64,10 +63,11 @@ Closed:
   freeze at commit 6d7fb63
 - the tile and top benches: every run passes; coverage and mutants pass at
   both levels, and the six surviving mutants are explained in tb/README.rst
-- the tile to GDS with whole sign-off runs (runs 007 and 008): no router
-  marker, setup, hold and IR drop met in run 008
-- the top's merge and lane timing at placement (run 004 WNS -196 ps, run 006
-  -47.5 ps, run 009 0)
+- the tile: SIGNOFF PASS in run 013, with its own checks (scan shift, clock
+  report, IR at 1.25 times the workload, utilisation and aspect, SLVT share)
+- the top's routing congestion: scan chains that crossed their part of the
+  die row by row carried half of the top's wire (run 012); with the chains
+  in stripes, global routing has no overflow (runs 012 and 014)
 - own scripts, each seen failing on a bad input (scripts/check_selftest.sh,
   54 cases): scan shift, flat timing, clock report, channel widths, IR drop
   at 1.25 times the workload power, four-state RTL and netlist runs, clamp
@@ -75,26 +75,34 @@ Closed:
 - `make signoff`, which builds every level to GDS and runs the sign-off
   command and the own scripts
 
-Open (signoff/pending lists each tile item with its figure):
-- the top's global routing overflows in run 009, from the merge words and
-  station buses in the 12 um margins and vertical crossings of the tiles
-  on M7, not from its 6,123 hold buffers (run 011); its routing, GDS, views and whole sign-off run, and the
-  flat timing, the routed top's scan shift and the top's IR runs that need
-  them, have not run
-- tile (run 008): 123 slew misses on the loads of one 124-fanout net that
-  repair leaves alone, no port buffer on scan_out (the flow now inserts
-  them, seen through placement only), and 54.4% utilisation against 53%. The top of run 009 was built on run 007's tile, before
-  these fixes
-- runs/signoff.csv has no recorded run yet
+Open (signoff/pending lists each item with its figure):
+- the top (run 014): 113 slews on the unbuffered `scan_mode` net, which
+  the flow's case analysis hides from repair; setup -186.2 ps on two
+  one-cycle paths across the die (the dropped-write summary and the clamp
+  bound of `tile_pwr_ok`); hold -145.0 ps on ring_clk scan links, because
+  the ring_clk tree climbs over the tiles to the stations in the margins and
+  the flow's hold repair after global routing stalled and is skipped; VDD
+  drop 16.0%, from too few always-on bumps; port skew 55.6 ps and a clock
+  slew of 68.7 ps; the routed netlist fails the benches from one of the
+  three random starts (cause not yet confirmed); flat timing adds hold
+  misses of up to 22.1 ps inside and into the tiles; no ECO stage yet (a
+  trial on the tile stopped with 372,606 router markers, run 014)
+- runs/signoff.csv holds the tile's run; the top has no recorded run
+- the top's `[[macro]]` entry for the tile names no GDS, so sign-off takes
+  the tile as a black box there and its levels check does not apply; the
+  tile's own run passes on its GDS (run 013)
 - a `tile_pwr_ok` pulse shorter than about five cycles reopens the clamps
   for a few cycles without a new power-up (doc/design_review.rst, V2)
 - six mutants survive (tile 8 and 91, top 20, 90, 97 and 108), each
   explained in tb/README.rst; tile 91 changes only a block that the
   interface leaves unspecified. In the first whole run of run 007 a
-  seventh, tile 32, survived as well on a heavily loaded machine; the three
+  seventh, tile 32, survived as well on a heavily loaded machine; the
   later runs caught it
-- `.ci/run` from a clean clone of commit b3d8322 with an empty HOME passed
-  in 31 minutes here, above the 20-minute aim
+- the CI command (`make test` with 4 cores, from a clean clone of commit
+  bd72bc0 with an empty HOME, beside a sign-off run on 11 cores) passed in
+  46 minutes here, above the 20-minute aim; the commits after it change
+  documents only. `.ci/run` itself, which also installs its packages, last
+  ran from a clean clone at b3d8322 (31 minutes)
 
 
 ## Building and testing
