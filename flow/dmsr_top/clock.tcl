@@ -35,6 +35,185 @@ proc top_clock_means {} {
     list [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
 }
 
+proc driving_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Register leaves
+# The tree builder's last taps stand where the tiles leave room, mostly in the middle channel, and
+# leaves far up the vertical channels hang on them through long buffered wires: run 019 clocked the
+# merge registers in the channel between tiles 1 and 2 up to 125 ps after the mean, which took up to
+# ten hold buffers behind each clamp there. A group of leaves on one net that comes more than 30 ps
+# late gets a tap of its own at its centre, fed from whichever of the nearest tree nodes brings it
+# nearest the mean; a group more than 30 ps early gets one more buffer ahead of it.
+proc leaf_groups {} {
+    set sinks [dict create]
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        if {[get_property [$pin instance] ref_name] eq "dmsr_tile"} continue
+        dict lappend sinks [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+    set block [ord::get_db_block]
+    set groups [dict create]
+    dict for {name pins} $sinks {
+        set driver [driving_iterm [$block findNet $name]]
+        if {$driver eq "NULL"} continue
+        set leaf [$driver getInst]
+        if {![regexp {^BUF} [[$leaf getMaster] getName]]} continue
+        set feed [[$leaf findITerm A] getNet]
+        if {$feed eq "NULL"} continue
+        dict lappend groups [$feed getName] [list $leaf $pins]
+    }
+    return $groups
+}
+
+proc group_offset {leaves means} {
+    lassign $means slow_top fast_top
+    set slow 0.0
+    set fast 0.0
+    set count 0
+    foreach leaf $leaves {
+        foreach pin [lindex $leaf 1] {
+            set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+            set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+            incr count
+        }
+    }
+    list [expr {$slow / $count - $slow_top}] [expr {$fast / $count - $fast_top}]
+}
+
+# the leaf nearest the group's centre, since the centre itself can lie over a tile
+proc leaf_centre {leaves} {
+    set x 0
+    set y 0
+    foreach leaf $leaves {
+        lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
+        incr x $leaf_x
+        incr y $leaf_y
+    }
+    set x [expr {$x / [llength $leaves]}]
+    set y [expr {$y / [llength $leaves]}]
+    set best {}
+    foreach leaf $leaves {
+        lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $leaf_x $leaf_y] }
+    }
+    lrange $best 1 2
+}
+
+# buffers that a move left without loads, up to the first one still in use
+proc remove_unloaded {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [driving_iterm $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set upstream [[$inst findITerm A] getNet]
+        puts "clock balance: [$inst getName] removed"
+        delete_instance [get_cells [$inst getName]]
+        delete_net [get_nets [$net getName]]
+        set net $upstream
+    }
+}
+
+proc balance_leaves {window candidates} {
+    set block [ord::get_db_block]
+    set means [top_clock_means]
+    set names [lmap inst [$block getInsts] {$inst getName}]
+    set tap_master [[$block findInst [lindex [lsearch -all -inline -glob $names clkbuf_*__f_clk_regs] 0]] getMaster]
+    set index [llength [lsearch -all -inline -glob $names clock_tap_*]]
+    set changed 0
+    dict for {feed leaves} [leaf_groups] {
+        set feed_net [$block findNet $feed]
+        if {$feed_net eq "NULL"} continue
+        set feed_driver [driving_iterm $feed_net]
+        if {$feed_driver eq "NULL"} continue
+        lassign [group_offset $leaves $means] slow fast
+        lassign [leaf_centre $leaves] x y
+
+        if {$slow < -$window && $fast < -$window} {
+            set pins [lmap leaf $leaves {sta::find_pin [[[lindex $leaf 0] findITerm A] getName]}]
+            insert_buffer -buffer_cell [[[$feed_driver getInst] getMaster] getName] -load_pins $pins \
+                -buffer_name clock_delay -net_name clock_delay -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            estimate_parasitics -placement
+            lassign [group_offset $leaves $means] after_slow after_fast
+            puts [format "clock balance: %d leaves on %s, %.1f and %.1f ps off the mean at the slow and fast corners, now %.1f and %.1f ps behind one more buffer" \
+                [llength $leaves] $feed $slow $fast $after_slow $after_fast]
+            incr changed
+            continue
+        }
+        if {$slow < $window && $fast < $window} continue
+
+        # nodes of the register tree above the group, nearest first
+        set feed_arrival [get_property [sta::find_pin [$feed_driver getName]] arrival_max_rise]
+        set sources {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^(clkbuf_[0-9]+_.*_clk_regs|clock_tap_[0-9]+)$} [$inst getName]]} continue
+            set output [$inst findITerm Y]
+            if {[$output getNet] eq "NULL" || [$output getNet] eq $feed_net} continue
+            if {[get_property [sta::find_pin [$output getName]] arrival_max_rise] > $feed_arrival - 20.0} continue
+            lassign [$inst getLocation] node_x node_y
+            lappend sources [list [expr {abs($node_x - $x) + abs($node_y - $y)}] [$output getNet]]
+        }
+        set sources [lrange [lsort -integer -index 0 $sources] 0 [expr {$candidates - 1}]]
+
+        set name clock_tap_$index
+        incr index
+        set tap [odb::dbInst_create $block $tap_master $name]
+        $tap setLocation $x $y
+        $tap setPlacementStatus PLACED
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$tap findITerm Y] connect $net
+        foreach leaf $leaves {
+            set input [[lindex $leaf 0] findITerm A]
+            $input disconnect
+            $input connect $net
+        }
+        set best [list [expr {max(abs($slow), abs($fast))}] ""]
+        set input [$tap findITerm A]
+        foreach source $sources {
+            $input connect [lindex $source 1]
+            estimate_parasitics -placement
+            lassign [group_offset $leaves $means] trial_slow trial_fast
+            set worst [expr {max(abs($trial_slow), abs($trial_fast))}]
+            if {$worst < [lindex $best 0]} { set best [list $worst [lindex $source 1] $trial_slow $trial_fast] }
+            $input disconnect
+        }
+        lassign $best worst source after_slow after_fast
+        if {$source eq ""} {
+            foreach leaf $leaves {
+                set leaf_input [[lindex $leaf 0] findITerm A]
+                $leaf_input disconnect
+                $leaf_input connect $feed_net
+            }
+            delete_instance [get_cells $name]
+            delete_net [get_nets $name]
+            estimate_parasitics -placement
+            puts [format "clock balance: %d leaves on %s stay %.1f and %.1f ps off the mean" [llength $leaves] $feed $slow $fast]
+            continue
+        }
+        $input connect $source
+        puts [format "clock balance: %d leaves on %s, %.1f and %.1f ps off the mean at the slow and fast corners, now %.1f and %.1f ps on %s from %s" \
+            [llength $leaves] $feed $slow $fast $after_slow $after_fast $name [$source getName]]
+        remove_unloaded $feed
+        estimate_parasitics -placement
+        incr changed
+    }
+    return $changed
+}
+
+set start [clock seconds]
+for {set round 0} {$round < 3} {incr round} {
+    set changed [balance_leaves 30.0 4]
+    puts "clock balance: round $round, $changed groups moved, [expr {[clock seconds] - $start}] s"
+    if {!$changed} break
+}
+
 set slow_inside [tile_insertion $::env(SLOW_LIB_FILES)]
 set fast_inside [tile_insertion $::env(FAST_LIB_FILES)]
 set tile_pins {}
@@ -123,13 +302,6 @@ proc off_mean {pin} {
     list [expr {[get_property $pin arrival_max_rise] - $slow_top}] [expr {[get_property $pin arrival_min_rise] - $fast_top}]
 }
 
-proc driving_iterm {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
 # the net one buffer, or two inverters, nearer the root; none past a clock gate or a port
 proc earlier_net {net} {
     set driver [driving_iterm $net]
@@ -144,6 +316,9 @@ proc earlier_net {net} {
 }
 
 set window 25.0
+# A move nearer the root also puts the pin on a longer wire: run 019's u_power_ctrl/request reached
+# 163.5 ps of clock slew at sign-off against 60 ps, so a move that leaves more than 45 ps is undone.
+set clock_slew 45.0
 set moved 0
 set delayed 0
 set ::port_means [top_clock_means]
@@ -182,7 +357,7 @@ for {set round 0} {$round < 4} {incr round} {
     set reverted 0
     foreach {pin iterm net worst} $undo {
         lassign [off_mean $pin] slow fast
-        if {max(abs($slow), abs($fast)) < $worst} {
+        if {max(abs($slow), abs($fast)) < $worst && [get_property $pin slew_max] <= $clock_slew} {
             incr moved
             continue
         }
@@ -261,7 +436,12 @@ repair_timing_helper -max_buffer_percent 40 -skip_gate_cloning -skip_pin_swap
 limit_slvt 0.25 60
 
 # moving cells to LVT weakens their drive, so slews and loads are repaired again
+# The routes came out longer than the estimates and left 42 slews at sign-off (run 019), so this
+# repair works to four fifths of the limits.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
 repair_design_helper
+unset ::env(SLEW_MARGIN) ::env(CAP_MARGIN)
 
 # The tree builder clones the tile clock gate after detail_place.tcl has built the scan_mode tree, and
 # the clones' SE pins hang on that tree's leaves across the die (run 018: 49 slews, worst 1.018 ns).

@@ -48,6 +48,11 @@ foreach net [$block getNets] {
 # from then on, and routes only those at its end.
 global_route -start_incremental
 
+# a level can ask for slews and loads to be repaired ahead of timing
+if {[info exists repair_design_first] && $repair_design_first} {
+    repair_design
+    report_eco_timing "after slew and load repair"
+}
 repair_timing {*}$repair_arguments -verbose
 report_eco_timing "after repair, new wires estimated"
 
@@ -120,6 +125,10 @@ foreach net [$block getNets] {
 puts "eco: [llength $rerouted] nets changed"
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne "" ? $::env(ECO_REROUTE) : "changed"}]
 if {$reroute ni {all changed}} { error "eco: ECO_REROUTE must be all or changed, not $reroute" }
+# a level can route every net afresh only once the edits pass a number of cells
+if {$reroute eq "changed" && [info exists reroute_all_above] && [dict size $touched] > $reroute_all_above} {
+    set reroute all
+}
 if {$reroute eq "all" && [llength $rerouted]} {
     set rerouted [lmap net [$block getNets] { expr {[$net isSpecial] ? [continue] : $net} }]
 }
