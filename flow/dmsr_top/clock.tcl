@@ -125,7 +125,10 @@ proc balance_leaves {window candidates} {
     set means [top_clock_means]
     set names [lmap inst [$block getInsts] {$inst getName}]
     set tap_master [[$block findInst [lindex [lsearch -all -inline -glob $names clkbuf_*__f_clk_regs] 0]] getMaster]
-    set index [llength [lsearch -all -inline -glob $names clock_tap_*]]
+    set index 0
+    foreach name [lsearch -all -inline -glob $names clock_tap_*] {
+        set index [expr {max($index, [string range $name 10 end] + 1)}]
+    }
     set changed 0
     dict for {feed leaves} [leaf_groups] {
         set feed_net [$block findNet $feed]
@@ -164,6 +167,7 @@ proc balance_leaves {window candidates} {
         set name clock_tap_$index
         incr index
         set tap [odb::dbInst_create $block $tap_master $name]
+        if {$tap eq "NULL"} { error "clock balance: cannot create $name" }
         $tap setLocation $x $y
         $tap setPlacementStatus PLACED
         set net [odb::dbNet_create $block $name]
