@@ -670,6 +670,21 @@ came -15.7 to +11.1 ps from the mean of the top's clk registers at SS after
 one step each; the top's own report failed there on partly annotated clock
 drivers, and sign-off measured a port skew of 92.5 ps.
 
+The tree builder places its last taps where the tiles leave room, mostly
+in the middle channel, and hangs leaves far up the vertical channels on them
+through long buffered wires. In run 019 this clocked 293 merge registers in
+the channel between tiles 1 and 2 up to 125 ps after the mean of the top's
+clk registers at SS (placement estimate, derates lifted), which took up to
+ten hold buffers behind each clamp there. Before the tile pins are aligned,
+flow/dmsr_top/clock.tcl therefore takes the leaf buffers in groups by the
+net that feeds them. A group more than 30 ps late at either corner gets a
+tap of its own beside its centre, fed from whichever of the four nearest
+earlier tree nodes brings it nearest the mean, and the buffers left without
+loads are removed. A group more than 30 ps early at both corners gets one
+more buffer ahead of it. In run 020, three rounds moved ten groups, and the
+top's clk registers then reach from 608.2 to 736.6 ps at SS against 607.9
+to 796.1 ps in run 019, with a mean of 661.6 ps (both after the whole clock-tree stage).
+
 The same script then aligns the registers on clk port paths, which it finds
 by walking the netlist from the ports through combinational cells. A
 register more than 25 ps from the mean at either corner gets a BUFx2 delay
