@@ -198,6 +198,17 @@ flat-timing: tile-eco top-eco
 	for corner in slow fast; do FLAT_CORNER=$$corner FLAT_TILE_DB=$(BUILD)/dmsr_tile/final.odb FLAT_TOP_DB=$(BUILD)/dmsr_top/final.odb \
 		sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl || exit 1; done
 
+# the top timed with the tile's views, as sign-off times it, against the flat top on the worst
+# endpoints: setup at slow and hold at fast, each model in a session of its own
+.PHONY: abstract-check
+abstract-check: tile-eco tile-abstract top-eco
+	status=0; \
+	for corner in slow fast; do \
+		ABSTRACT_CORNER=$$corner ABSTRACT_THREADS=4 FLAT_TILE_DB=$(BUILD)/dmsr_tile/final.odb FLAT_TOP_DB=$(BUILD)/dmsr_top/final.odb \
+			sta -no_init -no_splash -exit -threads 1 scripts/abstract_check.tcl || status=1; \
+	done; \
+	exit $$status
+
 # tile_pwr_ok free into the clamps and the rail-fall register of the routed top, both corners
 .PHONY: pwr-ok-timing
 pwr-ok-timing: top-eco
@@ -219,8 +230,8 @@ own-checks: tile-eco top-eco
 	python3 scripts/check_vt.py $(BUILD)/dmsr_top/final.v
 	python3 scripts/check_clamps.py $(BUILD)/dmsr_top/final.v
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
-	$(MAKE) --no-print-directory -k check-channels clock-report flat-timing pwr-ok-timing scan-shift-tile \
-		scan-shift-top check-xstate-netlist check-ir
+	$(MAKE) --no-print-directory -k check-channels clock-report flat-timing abstract-check pwr-ok-timing \
+		scan-shift-tile scan-shift-top check-xstate-netlist check-ir
 
 # every level from a clean checkout to GDS, the sign-off command on each, then the own checks;
 # outside CI, since it takes hours. The tile's run comes first, because the top's check of levels
@@ -293,3 +304,9 @@ handoff: tile-eco tile-abstract top-eco
 pictures: tile-eco top-eco
 	ODB=$(BUILD)/dmsr_tile/final.odb PNG=runs/tile_routed.png RESOLUTION=0.28 QT_QPA_PLATFORM=offscreen openroad -no_init scripts/layout_png.tcl
 	ODB=$(BUILD)/dmsr_top/final.odb PNG=runs/top_routed.png RESOLUTION=1.2 QT_QPA_PLATFORM=offscreen openroad -no_init scripts/layout_png.tcl
+
+# drop maps of the top's rails in runs/, from the node voltages that make check-ir writes, which it
+# writes before it judges the limits (RUN=NNN names the run)
+.PHONY: ir-maps
+ir-maps:
+	ODB=$(BUILD)/dmsr_top/final.odb RUN='$(RUN)' openroad -exit -no_init -no_splash -threads 1 scripts/ir_map.tcl

@@ -1814,6 +1814,15 @@ final files of both levels:
   writes, and compares the scan outputs with the inputs
 - flat timing of the top with the eight tile netlists and their parasitics
   at both corners in the functional mode (scripts/flat_timing.tcl)
+- the top timed with the tile's Liberty views, as sign-off times it,
+  against the same flat timing (scripts/abstract_check.tcl, ``make
+  abstract-check``), setup at SS and hold at FF, each model in a session
+  of its own. The 200 worst endpoints of each model are matched by name. A
+  tile input is an endpoint of the view, and its check there is compared
+  with the worst flat path through that pin. The check fails where the two
+  slacks part by more than the hold uncertainty, and where an endpoint is
+  timed by one model alone. The self-test shows it failing on a view whose
+  hold values are 40 ps low, on an empty comparison and on a missing view
 - the direct path of ``tile_pwr_ok`` on the final top with its SPEF at SS
   and FF (scripts/pwr_ok_timing.tcl, ``make pwr-ok-timing``). With
   ``tile_pwr_ok`` free and the scan pins at 0, the path to every one of the
@@ -1827,7 +1836,10 @@ final files of both levels:
 - the channel and margin widths of the top, at most 12 um
   (scripts/check_channels.tcl)
 - static IR drop of each rail at 1.25 times the workload power, fed at the
-  bumps and at the top's M7 vias on the tile pins (scripts/ir_scaled.tcl)
+  bumps and at the top's M7 vias on the tile pins (scripts/ir_scaled.tcl).
+  From the node voltages that it writes, scripts/ir_map.tcl (``make
+  ir-maps``) draws a map of each rail of the top in runs/, with the worst
+  point marked
 - the SLVT share of each level (scripts/check_vt.py, at most 28%)
 - a clamp on every tile output (scripts/check_clamps.py), which checks that
   each of the 1,048 tile output nets drives exactly one ``dmsr_clamp`` gate

@@ -244,16 +244,109 @@ Own scripts on the same database:
        recovery +737.7 ps, removal +46.8 ps
    * - ``scripts/flat_timing.tcl``
      - SS: setup -127.6 ps, hold -88.6 ps; FF: hold -135.3 ps
+   * - ``scripts/abstract_check.tcl``, the tile's views against flat timing
+     - SS setup: fails, 237 endpoints compared, view minus flat 0.0 to
+       +45.6 ps, 90 over the 10 ps margin; FF hold: fails, 209 endpoints,
+       0.0 to +15.2 ps, 70 over
+   * - ``scripts/ir_scaled.tcl``, 1.25 times the workload (estimate)
+     - pass: ``VDD`` 1.16%, ``VDD_TILE`` 1.30% (1.72% with the tile's
+       0.42%), ``VSS`` 1.49% (1.89% with the tile's 0.40%)
 
 The clock pins that the port step moved nearer the root hang on longer
 wires, hence the clock slew at ``u_power_ctrl/request``; the step needs a
 slew bound on such a move. The hold misses are those of the merge branch
 and of the ring_clk scan links, which the ECO would have taken on.
 
-Not run: the top's ECO and DRC, LVS, IR, power, gate simulation, levels and
-the rest of its sign-off, the clock report at FF, the four-state runs on a
-routed netlist, the hand-off and IR at 1.25 times the workload on a routed
-top.
+The tile's views and the tile netlist
+-------------------------------------
+
+The view session reproduces sign-off's figures exactly (setup -125.5 ps
+at SS, hold -122.2 ps at FF), and on the top's own endpoints among those
+compared at SS the two models agree within 0.04 ps. The view is
+optimistic at every tile input and on the paths out of tile 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - view
+     - flat
+     - view minus flat
+   * - ``u_tile_2/cfg_addr[11]``, setup at SS
+     - +54.9 ps
+     - +9.3 ps
+     - +45.6 ps
+   * - ``u_tile_4/rst_n``, setup at SS
+     - +13.0 ps
+     - -23.3 ps
+     - +36.3 ps
+   * - ``u_tile_4/cfg_wdata[4]``, setup at SS
+     - -96.7 ps
+     - -109.8 ps
+     - +13.1 ps
+   * - ``u_merge/gen_tile_block[1].word[83]``, hold at FF
+     - -122.2 ps
+     - -135.3 ps
+     - +13.1 ps
+
+Over all 792 tile inputs the view reads setup 7 to 47 ps better than the
+tile netlist does (median 17 ps). write_timing_model leaves the 5% derates
+out: a view of the self-test's small tile came out the same with and
+without them. Each input's setup value in the view therefore holds the
+tile's data path and clock insertion at their nominal delays, which the
+top's derates do not reach, since they apply to delays and not to checks.
+From ``cfg_addr[11]``, 5% of 524 ps of data path and of about 190 ps of
+clock insertion give 36 ps of the 45.6 ps. The rest comes from the pin's
+slew, 86 ps at the top against the 18 ps of the BUFx4 with which the view
+was written, which slows the hold buffers behind the pin. The 11.5 to
+15.2 ps of hold on the merge registers behind tile 1 fit the view's one
+delay for each output, which is that of the slowest path through the
+tile's clock tree; this is not yet shown. Until the views carry the
+derates, sign-off's setup into the tiles and hold out of them read better
+than the layout, and flat timing's figures are the ones to hold.
+
+Drop at 1.25 times the workload
+-------------------------------
+
+A sign-off run of power and ir alone on the same database gave the top's
+own cells 9.314 mW at the workload. It counted no tile current ("the
+power of dmsr_tile is only what Liberty and power.macro_mw state"), so of
+its ir check only the ``VDD`` figure (1.02% at
+``clkbuf_leaf_79_clk_regs``) stands.
+``scripts/ir_scaled.tcl`` adds the tile's own 40.708 mW at each tile's
+M6-M7 vias, 418.7 mW in all at 1.25 times the workload (estimates, SRAM
+power typical only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - where
+     - with the tile
+   * - ``VDD``
+     - 8.14 mV (1.16%)
+     - east margin (730.6, 135.3)
+     -
+   * - ``VDD_TILE``
+     - 9.09 mV (1.30%)
+     - via over ``u_tile_5`` (243.6, 100.7)
+     - 1.72% of 3%
+   * - ``VSS``
+     - 10.43 mV (1.49%)
+     - ``clkbuf_3_1_2_clk_regs`` (191.6, 73.4)
+     - 1.89% of 3%
+
+.. image:: top_ir_VDD.png
+.. image:: top_ir_VDD_TILE.png
+.. image:: top_ir_VSS.png
+
+The maps (``make ir-maps RUN=019``, scripts/ir_map.tcl) show each node's
+drop, the tiles' outlines and the worst point.
+
+Not run: the top's ECO and DRC, LVS, gate simulation, levels and the rest
+of its sign-off, the clock report at FF, the four-state runs on a routed
+netlist and the hand-off.
 
 .. image:: top_routed.png
 

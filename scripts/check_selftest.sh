@@ -72,6 +72,17 @@ mkdir -p "$log/ir"
 expect ir-block pass 'Inserting grid: block' env BLOCK_ODB=$log/ir/block.odb $openroad $cases/ir/block.tcl
 expect ir-good pass '^ir_scaled: PASS \(dmsr_tile worst 0\.35% of 0\.75%\)' \
     $ir POWER_DIR=$cases/ir/normal $openroad scripts/ir_scaled.tcl
+
+# drop maps from the voltages that the run above wrote
+map="env ODB=$log/ir/block.odb NETS=VDD IR_MAPS=$log/ir/map_%s.png IR_MAP_WORK=$log/ir"
+expect ir-map-good pass '^ir_map: VDD +worst [0-9.]+ mV \(0\.35%\) .*map_VDD\.png' \
+    $map IR_VOLTAGES=$log/ir/dmsr_tile.%s.voltage.csv $openroad scripts/ir_map.tcl
+mkdir -p "$log/ir/unread"
+{ cat "$log/ir/dmsr_tile.VDD.voltage.csv"; echo "FILLER_9,VDD,M1,4.0,2.4"; } > "$log/ir/unread/dmsr_tile.VDD.voltage.csv"
+expect ir-map-unread fail '^ir_map: FAIL \(unread line in .*: FILLER_9,VDD,M1,4\.0,2\.4\)' \
+    $map IR_VOLTAGES=$log/ir/unread/dmsr_tile.%s.voltage.csv $openroad scripts/ir_map.tcl
+expect ir-map-missing fail '^ir_map: FAIL \(no voltage file .*absent/dmsr_tile\.VDD\.voltage\.csv' \
+    $map IR_VOLTAGES=$log/ir/absent/dmsr_tile.%s.voltage.csv $openroad scripts/ir_map.tcl
 expect ir-hot fail '^ir_scaled: FAIL \(dmsr_tile worst 1[0-9]\.[0-9]+% of 0\.75%\)' \
     $ir POWER_DIR=$cases/ir/hot $openroad scripts/ir_scaled.tcl
 expect ir-no-points fail 'ir_scaled: FAIL \(.*empty\.toml gives no source point for VDD\)' \
@@ -148,6 +159,22 @@ expect flat-unrouted fail '^FAIL writing the dmsr_top netlist and parasitics fai
     $flat FLAT_TOP_DB=$log/flat/dmsr_top.placed.odb FLAT_BUILD=$log/flat/unrouted $sta
 expect flat-unextracted fail '^FAIL no parasitics for u_tile_7' $flat FLAT_INPUTS=$cases/flat/good $sta
 expect flat-unlinked fail '^FAIL 8 cells without a library cell, first u_tile_0/inverter' $flat FLAT_INPUTS=$cases/flat/unlinked $sta
+
+# the tile's view against flat timing, on the same levels
+mkdir -p "$log/abstract"
+expect abstract-view pass 'dmsr_tile_fast\.lib written' env VIEW_DIR=$log/flat VIEW_CORNER=fast $openroad $cases/abstract/view.tcl
+abstract="$flat ABSTRACT_CORNER=fast ABSTRACT_THREADS=1 ABSTRACT_OUT=$log/abstract"
+check="sta -no_init -no_splash -exit scripts/abstract_check.tcl"
+expect abstract-good pass '^abstract_check fast: PASS \(hold, 18 endpoints' $abstract ABSTRACT_VIEW=$log/flat/dmsr_tile_fast.lib $check
+awk '/timing_type : hold_rising/ { hold = 2 }
+    hold && /values\(/ { match($0, /[-0-9.]+/); $0 = substr($0, 1, RSTART - 1) (substr($0, RSTART, RLENGTH) - 40) substr($0, RSTART + RLENGTH); hold-- }
+    { print }' "$log/flat/dmsr_tile_fast.lib" > "$log/abstract/dmsr_tile_fast.lib"
+expect abstract-doctored fail '^abstract_check fast: FAIL \(hold, 18 endpoints, .*the largest at u_tile_[0-7]/d\)' \
+    $abstract ABSTRACT_VIEW=$log/abstract/dmsr_tile_fast.lib $check
+expect abstract-empty fail '^abstract_check fast: FAIL \(1 failed: no endpoint compared\)' \
+    $abstract ABSTRACT_VIEW=$log/flat/dmsr_tile_fast.lib ABSTRACT_PATHS=0 $check
+expect abstract-missing fail '^abstract_check fast: FAIL \(1 failed: the view session failed .*cannot read .*absent\.lib' \
+    $abstract ABSTRACT_VIEW=$log/abstract/absent.lib $check
 
 # clock report
 mkdir -p "$log/clocks"

@@ -28,6 +28,8 @@ set threads [setting FLAT_THREADS 4]
 set build [setting FLAT_BUILD build/checks/timing]
 set inputs [setting FLAT_INPUTS $build]
 set sdc [setting FLAT_SDC flow/dmsr_top/func.sdc]
+# a Liberty view here times every tile by that view instead of its netlist, as the top's sign-off does
+set tile_view [setting FLAT_TILE_VIEW ""]
 set unannotated_limit 10
 set failures {}
 
@@ -37,7 +39,7 @@ proc fail {reason} {
 }
 
 proc finish {} {
-    set label "flat_timing $::corner"
+    set label [setting FLAT_LABEL "flat_timing $::corner"]
     if {[llength $::failures]} {
         puts "$label: FAIL ([llength $::failures] failed: [join [lrange $::failures 0 2] {; }])"
         exit 1
@@ -50,7 +52,7 @@ if {$corner ni {slow fast}} {
     fail "corner $corner is neither slow nor fast"
     finish
 }
-puts "flat timing of dmsr_top at the $corner corner, inputs from $inputs"
+puts "timing of dmsr_top at the $corner corner, inputs from $inputs, tiles from [expr {$tile_view eq "" ? "their netlist" : $tile_view}]"
 
 # netlists and parasitics from the routed databases
 if {![info exists ::env(FLAT_INPUTS)]} {
@@ -91,6 +93,7 @@ foreach flavour {L R SL} {
 }
 # the SRAM views are typical only, so every figure here is an estimate
 lappend libraries $kit/lib/NLDM/fakeram_256x64.lib $kit/lib/NLDM/fakeram_256x128.lib
+if {$tile_view ne ""} { lappend libraries $tile_view }
 foreach library $libraries {
     if {![file readable $library] || [catch {read_liberty $library} message]} {
         fail "cannot read $library"
@@ -99,7 +102,7 @@ foreach library $libraries {
 if {abs([sta::unit_scale time] - 1e-12) > 1e-15} { fail "the first library does not count time in ps" }
 
 # design
-foreach level {dmsr_tile dmsr_top} {
+foreach level [expr {$tile_view eq "" ? {dmsr_tile dmsr_top} : {dmsr_top}}] {
     set netlist $inputs/$level.v
     if {![file readable $netlist] || [catch {read_verilog $netlist} message]} {
         fail "cannot read $netlist"
@@ -130,7 +133,7 @@ set parasitics $inputs/dmsr_top.spef
 if {![file readable $parasitics] || [catch {read_spef $parasitics} message]} {
     fail "cannot read $parasitics"
 }
-foreach tile $tiles {
+foreach tile [expr {$tile_view eq "" ? $tiles : {}}] {
     set parasitics $inputs/dmsr_tile.spef
     if {![file readable $parasitics] || [catch {read_spef -path $tile $parasitics} message]} {
         fail "no parasitics for $tile: cannot read $parasitics"
@@ -189,6 +192,9 @@ set_propagated_clock [all_clocks]
 foreach name [array names ::clock_arrival::chosen] {
     puts "port budgets of [lindex [split $name ,] 0] count from [lindex [split $name ,] 1]"
 }
+
+# a script that sources this one for the loading takes over here
+if {[setting FLAT_LOAD_ONLY 0]} return
 
 # setup and hold
 set setup_wns [worst_slack -max]

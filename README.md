@@ -146,15 +146,17 @@ Open (signoff/pending lists each item with its figure):
 Tools the project needs, all used where they are installed: the `signoff`
 command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME` and its ASAP7 platform, Yosys with read_slang, SymbiYosys
-with ABC, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy and
-pytest.
+with ABC, Verilator, Icarus Verilog, KLayout, ImageMagick (`magick`) and
+Python 3 with NumPy and pytest.
 
 | command | what it does |
 |---|---|
 | `make test` | the CI run: model and case checks, own check self-tests, the rail-fall proof, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile through global placement with the floorplan check, and `signoff run --early` at both levels |
 | `make tile-final`, `make top-final` | each level through routing to GDS; the top takes the routed tile's views, one corner a session |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `make own-checks` (hours; outside CI) |
-| `make own-checks` | the own scripts on the routed levels: SLVT share, clamps, floorplan, channels, clock report, flat timing, scan shift, four-state netlist run, IR drop at 1.25 times the workload power |
+| `make own-checks` | the own scripts on the routed levels: SLVT share, clamps, floorplan, channels, clock report, flat timing, the tile's views against flat timing, scan shift, four-state netlist run, IR drop at 1.25 times the workload power |
+| `make abstract-check` | the top timed with the tile's Liberty views against flat timing with the tile netlists, setup at slow and hold at fast |
+| `make ir-maps RUN=NNN` | a drop map of each rail of the top in runs/, from the node voltages of `make check-ir` |
 | `make check-xstate-final` | the reload, rail-loss and power-down four-state runs on the routed top netlist (hours; outside CI) |
 | `make handoff RUN=NNN` | the hand-off views in build/handoff: GDS, netlist, SPEF and SDC of each level, the SDC of every mode, the tile's LEF and Liberty per corner, the UPF, and a MANIFEST with their hashes, the commit and the run |
 | `make power-sources` | the bump and M7 via source points in signoff/*.sources.toml, from the top's floorplan |
