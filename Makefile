@@ -81,30 +81,45 @@ tile-eco: tile-final
 
 # Views of the tile, one corner a session so that each view keeps its own delays. They come from the
 # tile's final database; CI, which stops at placement, takes them from the placed tile
-# (TILE_VIEW_STAGE=place).
+# (TILE_VIEW_STAGE=place). The three sessions run side by side, each in a flow variant of its own
+# with a copy of the database, because each also writes the LEF (the same in every corner).
 TILE_VIEW_STAGE ?= eco
 tile_view_variant = $(if $(filter place,$(TILE_VIEW_STAGE)),base,eco)
 tile_view_db = $(if $(filter place,$(TILE_VIEW_STAGE)),3_place.odb,6_final.odb)
 TILE_VIEW_RESULTS := $(call results,dmsr_tile,$(tile_view_variant))
+tile_view_inputs = $(TILE_VIEW_RESULTS)/$(tile_view_db) $(if $(filter place,$(TILE_VIEW_STAGE)),,$(TILE_VIEW_RESULTS)/6_final.spef)
+tile_view_folder = $(call results,dmsr_tile,views_$(1))
 
 tile-abstract: tile-$(TILE_VIEW_STAGE)
 	$(call stage,dmsr_tile,abstract) $(TILE_VIEW_RESULTS)/dmsr_tile_fast.lib -after $(TILE_VIEW_STAGE) -section finishing \
 		flow/lib/abstract.tcl flow/dmsr_tile/{flow,tile}.sdc \
-		-- sh -c "$(foreach corner,slow typical fast,$(call orfs,dmsr_tile,$(tile_view_variant)) run \
-		RUN_SCRIPT=$(PROJECT)/flow/lib/abstract.tcl ABSTRACT_DB=$(tile_view_db) CORNERS=$(corner) \
-		RUN_LOG_NAME_STEM=abstract_$(corner) && ) true"
+		-- $(MAKE) --no-print-directory -j3 --output-sync=target TILE_VIEW_STAGE=$(TILE_VIEW_STAGE) tile-views
 	mkdir -p $(BUILD)/dmsr_tile/abstract
 	cp $(TILE_VIEW_RESULTS)/dmsr_tile.lef $(TILE_VIEW_RESULTS)/dmsr_tile_{slow,typical,fast}.lib $(BUILD)/dmsr_tile/abstract/
+
+.PHONY: tile-views tile-view-slow tile-view-typical tile-view-fast
+tile-views: tile-view-slow tile-view-typical tile-view-fast
+	cp $(call tile_view_folder,slow)/dmsr_tile.lef \
+		$(foreach corner,slow typical fast,$(call tile_view_folder,$(corner))/dmsr_tile_$(corner).lib) $(TILE_VIEW_RESULTS)/
+
+tile-view-slow tile-view-typical tile-view-fast: tile-view-%:
+	rm -rf $(call tile_view_folder,$*)
+	mkdir -p $(call tile_view_folder,$*)
+	cp $(tile_view_inputs) $(call tile_view_folder,$*)/
+	$(call orfs,dmsr_tile,views_$*) run RUN_SCRIPT=$(PROJECT)/flow/lib/abstract.tcl ABSTRACT_DB=$(tile_view_db) \
+		CORNERS=$* RUN_LOG_NAME_STEM=abstract_$*
 
 # top
 .PHONY: top-synth top-floorplan top-globalplace top-place top-cts top-route top-final top-eco
 
 # The top follows the content of the tile's views, so a tile stage that runs again and leaves them
 # as they were does not rebuild the top.
+top_synth = $(call stage,dmsr_top,synthesis) $(TOP)/1_synth.odb -section synthesis $(TOP_RTL) \
+	$(1)/dmsr_tile.lef $(1)/dmsr_tile_{slow,typical,fast}.lib \
+	-- sh -c "$(call orfs,dmsr_top) TILE_VIEWS=$(abspath $(1)) clean_synth && $(call orfs,dmsr_top) TILE_VIEWS=$(abspath $(1)) synth"
+
 top-synth: tile-abstract
-	$(call stage,dmsr_top,synthesis) $(TOP)/1_synth.odb -section synthesis $(TOP_RTL) \
-		build/dmsr_tile/abstract/dmsr_tile.lef build/dmsr_tile/abstract/dmsr_tile_{slow,typical,fast}.lib \
-		-- sh -c "$(call orfs,dmsr_top) clean_synth && $(call orfs,dmsr_top) synth"
+	$(call top_synth,build/dmsr_tile/abstract)
 	cp $(TOP)/1_2_yosys.v $(BUILD)/dmsr_top/synth.v
 
 top-floorplan: top-synth
@@ -252,19 +267,26 @@ check-floorplan:
 
 # tests, as CI runs them
 SIGNOFF_CORES := 8
-TEST_JOBS := 3
+TILE_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
+EARLY_TILE_CORES ?= $(NUM_CORES)
+TEST_JOBS := 8
 CI := $(BUILD)/ci
 
-.PHONY: test test-model test-checks test-function test-flow test-early test-early-tile test-early-top
+.PHONY: test test-model test-checks test-function test-function-tile test-function-top test-flow test-early \
+	test-early-tile test-early-top test-top-synth test-tile-views tile-abstract-floorplan
 
-# The parts run side by side, three at a time, on CI's 15 cores: the function checks take 7, the flow
-# 4, and the job beside them (the own checks, an early check or the floorplan check) at most 4. The
-# flow comes first because its chain of stages is the longest part.
+# Each part starts as soon as its inputs are there. The thread counts keep the parts that can run
+# together within CI's 15 cores: 4 for the flow's stages and the top's early check, 2 for the tile's
+# early check beside the placement, 7 for the top's function checks, 2 for the tile's, and 1 each
+# for the top's synthesis and the own checks.
 test: NUM_CORES = 4
 test: SIGNOFF_CORES = 7
+test: TILE_SIGNOFF_CORES = 2
+test: EARLY_TILE_CORES = 2
 test:
 	$(MAKE) --no-print-directory -k -j$(TEST_JOBS) --output-sync=target \
-		NUM_CORES=$(NUM_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) \
+		NUM_CORES=$(NUM_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) TILE_SIGNOFF_CORES=$(TILE_SIGNOFF_CORES) \
+		EARLY_TILE_CORES=$(EARLY_TILE_CORES) FLAT_THREADS=1 SCAN_SHIFT_THREADS=1 \
 		test-flow test-early test-function test-checks test-model
 
 test-model:
@@ -276,8 +298,12 @@ test-checks: proof-rail-fall
 	scripts/check_selftest.sh
 	scripts/xstate/run.sh
 
-test-function:
-	signoff run signoff/dmsr_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/dmsr_tile
+test-function: test-function-tile test-function-top
+
+test-function-tile:
+	signoff run signoff/dmsr_tile.toml --only lock,design,bench,coverage,mutants -j $(TILE_SIGNOFF_CORES) --out $(CI)/dmsr_tile
+
+test-function-top:
 	signoff run signoff/dmsr_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/dmsr_top
 
 test-flow: ci-flow
@@ -285,12 +311,31 @@ test-flow: ci-flow
 test-early: test-early-tile test-early-top
 
 test-early-tile: tile-globalplace
-	signoff run signoff/dmsr_tile.toml --early $(BUILD)/dmsr_tile/placed.odb -j $(NUM_CORES) --out $(CI)/dmsr_tile.early
+	signoff run signoff/dmsr_tile.toml --early $(BUILD)/dmsr_tile/placed.odb -j $(EARLY_TILE_CORES) --out $(CI)/dmsr_tile.early
+
+# The top's synthesis takes only the tile's ports from its views, so in CI it reads views of the
+# floorplanned tile and runs beside the tile's placement. Its netlist is the same as from the placed
+# tile's views, which the top's early check reads.
+TILE_PORT_VIEWS := $(call results,dmsr_tile,floorplan_views)
+
+tile-abstract-floorplan: tile-floorplan
+	$(call stage,dmsr_tile,abstract_floorplan) $(TILE_PORT_VIEWS)/dmsr_tile_fast.lib -after floorplan -section finishing \
+		flow/lib/abstract.tcl flow/dmsr_tile/{flow,tile}.sdc \
+		-- sh -c "rm -rf $(TILE_PORT_VIEWS) && mkdir -p $(TILE_PORT_VIEWS) && cp $(TILE)/2_floorplan.odb $(TILE_PORT_VIEWS)/ && \
+		$(foreach corner,slow typical fast,$(call orfs,dmsr_tile,floorplan_views) run \
+		RUN_SCRIPT=$(PROJECT)/flow/lib/abstract.tcl ABSTRACT_DB=2_floorplan.odb CORNERS=$(corner) \
+		RUN_LOG_NAME_STEM=abstract_$(corner) && ) true"
+
+test-top-synth: tile-abstract-floorplan
+	$(call top_synth,$(TILE_PORT_VIEWS))
+	cp $(TOP)/1_2_yosys.v $(BUILD)/dmsr_top/synth.v
 
 # The make below passes through the tile's stages again, which leave their copies in build/ alone
 # when they match, because the floorplan check and the tile's early check may be reading them.
-test-early-top: tile-globalplace
-	$(MAKE) --no-print-directory TILE_VIEW_STAGE=place top-synth
+test-tile-views: tile-place
+	$(MAKE) --no-print-directory TILE_VIEW_STAGE=place tile-abstract
+
+test-early-top: test-top-synth test-tile-views
 	signoff run signoff/dmsr_top.toml --early $(BUILD)/dmsr_top/synth.v -j $(NUM_CORES) --out $(CI)/dmsr_top.early
 
 # hand-off views of both levels with the SDC of every mode, the UPF and a manifest (RUN=NNN names the run)

@@ -165,15 +165,24 @@ Python 3 with NumPy and pytest.
 build/ holds every result and may be a link to a cache folder. Every
 stage reruns when the content of its inputs changes, never on file dates.
 
-`make test` runs its parts side by side, three jobs at a time. The flow's
-chain of stages is the longest part, and the function checks and the own
-checks run beside it. The thread counts suit CI's machine of 15 cores: 7
-for the function checks, 4 for the flow and at most 4 for the job beside
-them. On a smaller share of a machine they are given on the command line,
-for example `make test TEST_JOBS=2 SIGNOFF_CORES=3 NUM_CORES=1` for four
-cores, with FLAT_THREADS=1 and SCAN_SHIFT_THREADS=1 in the environment for
-the self-test. A failing part does not stop the others. Its output appears
-in one piece when it ends, and `make test` then fails.
+`make test` starts each of its parts as soon as its inputs are there. The
+longest chain is the tile's flow through detailed placement, the placed
+tile's views and the top's early sign-off. The top's synthesis reads only
+the ports of the tile from its views, so CI synthesises the top from views
+of the floorplanned tile while the tile is placed (the netlist is the same
+as from the placed tile's views), and the top's early sign-off then reads
+the placed tile's views. The views of the three corners are written side by
+side. The function checks of both levels, the own checks and the model
+checks run beside the flow.
+
+The thread counts suit CI's machine of 15 cores: 4 for the flow's stages
+and the top's early check, 2 for the tile's early check, which runs beside
+the placement, 7 for the top's function checks and 2 for the tile's. The
+top's synthesis and the own checks take one each. On a smaller share of a
+machine they are given on the command line, for example
+`make test TEST_JOBS=3 NUM_CORES=1 SIGNOFF_CORES=2 TILE_SIGNOFF_CORES=1 EARLY_TILE_CORES=1`
+for four cores. A failing part does not stop the others. Its output
+appears in one piece when it ends, and `make test` then fails.
 
 ## Layout
 
