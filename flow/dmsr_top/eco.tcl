@@ -6,6 +6,9 @@
 set repair_arguments {-setup_margin 0 -hold_margin 5 -max_buffer_percent 40 -skip_gate_cloning -skip_pin_swap}
 # The routed top of run 019 kept 42 slews, on nets that the routes made longer than the estimates.
 set repair_design_first 1
+# Routed tap nets of run 020 reach 175 um along the west channel, with 480 ps of slew at their far
+# leaf buffers and 160 ps of wire delay, so clock wires longer than 100 um get buffers.
+set clock_wire_limit 100
 # The nets of edited cells are routed again and the rest keep their wires. Routing every net afresh
 # takes as long as the flow's own route (run 019: 7,221 s), so it is kept for edits of more than
 # 4,000 cells; run 018's incremental route stalled at 727 markers after 3,094 edits.

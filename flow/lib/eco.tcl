@@ -48,7 +48,12 @@ foreach net [$block getNets] {
 # from then on, and routes only those at its end.
 global_route -start_incremental
 
-# a level can ask for slews and loads to be repaired ahead of timing
+# a level can ask for its long clock wires to be buffered, and for slews and loads to be repaired,
+# ahead of timing
+if {[info exists clock_wire_limit]} {
+    repair_clock_nets -max_wire_length $clock_wire_limit
+    report_eco_timing "after clock wire repair"
+}
 if {[info exists repair_design_first] && $repair_design_first} {
     repair_design
     report_eco_timing "after slew and load repair"
