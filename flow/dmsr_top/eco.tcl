@@ -3,7 +3,9 @@
 # one SPEF for both corners while sign-off extracts each corner.
 # gate cloning and pin swapping would put clamp inputs onto the kept tile output nets (ODB-0373), as
 # in clock.tcl
-set repair_arguments {-setup_margin 0 -hold_margin 5 -max_buffer_percent 40 -skip_gate_cloning -skip_pin_swap}
+# Taking out a buffer on the routed top stopped the repair with GRT-0703 (run 020), so no buffer is
+# removed.
+set repair_arguments {-setup_margin 0 -hold_margin 5 -max_buffer_percent 40 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
 # The routed top of run 019 kept 42 slews, on nets that the routes made longer than the estimates.
 set repair_design_first 1
 # Routed tap nets of run 020 reach 175 um along the west channel, with 480 ps of slew at their far
