@@ -7,8 +7,9 @@ row gives a fault with the case that shows it, its severity, the fix now in
 the specification and the interface manual, and the run that covers it. R1
 to R12 are the findings on the plan and S1 to S6 those on the revised plan.
 V1 and V2 are faults found in the RTL after the reviews, C1 to C5 those
-shown after the first routed top (run 014), and C6 to C8 those met while
-closing runs 017 and 018. The C rows have a table of their own below. Bench runs are named by bench and plusargs, and the project's own
+shown after the first routed top (run 014), C6 to C8 those met while
+closing runs 017 and 018, and C9 and C10 those found on the routed tops of
+runs 019 and 020. The C rows have a table of their own below. Bench runs are named by bench and plusargs, and the project's own
 scripts by their path. A cover that does not exist yet is marked as such.
 
 .. list-table::
@@ -270,12 +271,10 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
      - The ECO is the last stage of each level and writes the final
        database, GDS, netlist and SPEF, which the views, sign-off and the own
        scripts read (commit 295e2c9).
-     - fixed in the flow for the tile (run 017 signed off on its ECO
-       files); open for the top, whose ECO route in run 018 stayed at 727
-       markers and was stopped; the ECO now routes every net of the top
-       afresh along the updated guides (commit 99052f9), which run 019 did
-       not reach
-     - runs 017 and 019 (tile); run 018's ECO
+     - fixed at both levels: the tile signed off on its ECO files (runs
+       017, 019, 020), and run 020's top ECO routed its 779 changed nets to
+       0 markers and wrote the final files that sign-off read
+     - runs 017, 019 and 020
    * - C4
      - At 1.25 times the workload with both levels, ``VSS`` reached 3.69% and
        ``VDD_TILE`` 2.63% of the 3% limit, and the top alone dropped 20.02%
@@ -287,17 +286,14 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
        gives ``VDD`` 0.94%, ``VDD_TILE`` 1.25% (1.67% with the tile) and
        ``VSS`` 1.36% (1.76% with the tile), estimates from typical-only SRAM
        power.
-     - open: at 1.25 times the workload run 018 gives VDD 0.96%, VDD_TILE
-       1.68% and VSS 1.65% with the tile (scripts/ir_scaled.tcl), but
-       sign-off's ir check at the workload, which now counts the tiles' own
-       power, gives VDD_TILE 3.07% and VSS 1.81% against the top's 1.8%
-       share (estimates). Run 019 traced the sign-off figure to the tile
-       abstract's supply pins, one shape a strap, which the drop analysis
-       feeds at their middles; with the straps written in pieces the
-       floorplanned top reads 0.42% on VDD_TILE against 2.80% before
-       (commit 7b0bfd5); a routed top with them is not yet signed off
-     - sign-off's ir check and scripts/ir_scaled.tcl on run 018; the
-       floorplan analysis of run 019
+     - fixed (estimates): with the abstract's straps in pieces (commit
+       7b0bfd5), sign-off's ir check on run 020's routed top, with each
+       tile at its own 40.71 mW, gives VDD 0.93%, VDD_TILE 0.48% and VSS
+       0.79% against the top's 1.8% share; at 1.25 times the workload
+       scripts/ir_scaled.tcl gives VDD 1.16%, VDD_TILE 1.72% and VSS 1.89%
+       with the tile's own drop against 3% (run 019)
+     - sign-off's ir check on run 020 before its ECO; scripts/ir_scaled.tcl
+       on run 019
    * - C5
      - The path from ``tile_pwr_ok`` to the clamps (1.0 ns bound, R7) is
        timed in no sign-off mode, because func and tiles_off hold
@@ -307,14 +303,13 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
      - scripts/pwr_ok_timing.tcl times ``tile_pwr_ok`` free with the scan
        pins at 0 on the routed top at SS and FF, against the bound, with the
        recovery and removal checks of ``u_power_ctrl/rail_fall`` (V2).
-     - open: on run 018 before its ECO the bound misses by 22.0 ps at SS at
-       one merge register, behind eight hold buffers at its D pin, and meets
-       by 211.5 ps at FF; recovery and removal of ``rail_fall`` meet. At
-       run 019's clock stage the same bound misses by 75.2 ps behind ten
-       hold buffers, which the spread of the top's clk tree calls for
-       between the clamps and the merge registers
-     - scripts/pwr_ok_timing.tcl on run 018; the clock-stage report of
-       run 019
+     - open: run 020's leaf balancing took the merge registers off the late
+       branch, and the bound no longer ends behind a chain of hold buffers,
+       but before the ECO it misses by 33.1 ps at SS at
+       ``u_merge/gen_tile_block[0].valid``, 437 ps from the clamp of tile 0
+       through four long-wire buffers; recovery and removal of
+       ``rail_fall`` meet
+     - scripts/pwr_ok_timing.tcl on runs 018 and 020
    * - C6
      - The rail-fall flag of V2 enters every tile's pass gate, so a clocked
        change of ``u_power_ctrl/rail_fall`` was timed through the eight pass
@@ -353,3 +348,32 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
        from the top's registers
      - open
      - scripts/check_floorplan.tcl on run 017
+   * - C9
+     - The tile's Liberty views carry no derate, because
+       ``write_timing_model`` leaves the 5% on-chip variation out, so the
+       top's sign-off, which times the tiles by the views, reads setup into
+       the tiles and hold out of them better than the layout. On run 019's
+       routed top the views read 7 to 47 ps of setup better than flat
+       timing at every tile input, and 11.5 to 15.2 ps of hold better on
+       the merge registers behind tile 1.
+     - medium
+     - none yet; flat timing (scripts/flat_timing.tcl) is the figure to
+       hold, and the views against flat timing are checked by
+       scripts/abstract_check.tcl
+     - open
+     - ``make abstract-check`` on run 019's routed top
+   * - C10
+     - The top's clk tree leaves nets of up to 175 um between a last tap
+       and its leaf buffers, and ring_clk leaves that reach station clock
+       gates across the die. Routed, run 020's worst tap net had 160 ps of
+       wire delay and 480 ps of slew at its far leaves, and 164 clock pins
+       saw more than 60 ps of slew, which set the setup, hold and port skew
+       misses of the routed top before its ECO.
+     - high
+     - The ECO buffers every clock wire longer than 100 um before its
+       repairs (commit f0fd60e): at the flow's SPEF setup went from -184.9
+       to -60.8 ps and hold from -152.9 to -22.0 ps with 57 buffers on 46
+       nets, before any timing repair. The clock stage should buffer them
+       as well, after its own moves.
+     - open; fix in the ECO of run 020
+     - run 020

@@ -1595,27 +1595,32 @@ at the slow and fast corners before the repair.
      - up to a fifth of the cells (the tool's default)
    * - top
      - 0
-     - 0
-     - up to 40% of the cells
+     - 5 ps
+     - up to 40% of the cells, with no buffer removed
 
 The tile keeps 5 ps of hold margin against its routed wires, because flat
-timing of the top takes a few ps from the tile's own paths. The hold margin
+timing of the top takes a few ps from the tile's own paths. The top keeps
+5 ps because the stage reads one SPEF for both corners, while sign-off
+extracts each corner. Removing a buffer on the routed top stopped the
+repair with GRT-0703 (run 020), so the top's repair removes none. The hold margin
 of 20 ps in the tile's earlier stages stands in for wires that are not yet
 routed. The top needs more hold buffers on its shift and input-stage paths
 than the default limit allows (run 012).
 
 The stage runs these steps:
 
-1. The fill cells are removed and ``repair_timing`` runs with the settings
-   above, inside an incremental global route that collects every net changed
-   from the first edit on.
+1. The fill cells are removed, and inside an incremental global route that
+   collects every net changed from the first edit on, the top's clock wires
+   longer than 100 um get buffers (``repair_clock_nets``), slews and loads
+   are repaired, and ``repair_timing`` runs with the settings above.
 2. Only new and resized cells are legalised, and every other cell stays
    where it is.
 3. Nets whose pins changed or moved lose their wires, and the incremental
-   global route gives them new guides. At the top (``ECO_REROUTE = all``)
-   every signal net loses its wires, because in run 018 the routed wires
-   around 3,094 new or resized cells held the router at 727 markers for 60
-   passes.
+   global route gives them new guides. At the top every signal net loses
+   its wires once more than 4,000 cells were edited, since in run 018 the
+   routed wires around 3,094 new or resized cells held the router at 727
+   markers for 60 passes, while a route of every net takes as long as the
+   flow's own route (run 019: 7,221 s).
 4. Detailed routing runs with the flow's settings and keeps every net that
    still has its wires. A pin next to a new cell can lose its last access
    point while its net keeps the old wires (DRT-1231). Such nets lose their
@@ -1636,7 +1641,13 @@ and changed no cell and no net. In run 018 the top's ECO found setup
 -134.9 ps on 70 endpoints and hold -91.8 ps on 1,584 endpoints before
 repair, and left setup at -49.7 ps on 6 endpoints (``u_tile_7/rst_n`` the
 worst) and hold at 0 after the repair and two rounds of buffer chains
-(3,094 new or resized cells, 4,951 nets routed again).
+(3,094 new or resized cells, 4,951 nets routed again). In run 020 the
+top's ECO found setup -184.9 ps and hold -152.9 ps before repair, buffered
+46 clock nets (57 buffers), which alone brought setup to -60.8 ps and hold
+to -22.0 ps at its estimate, and ended at -7.6 ps and +5.0 ps with 398 new
+or resized cells; its route of 779 nets converged to 0 markers in 6,075 s
+for the stage. Routed, sign-off found setup -77.2 ps and hold -104.2 ps at
+FF, because the rerouted clock nets came out other than estimated.
 
 Departures from the interface manual
 ------------------------------------

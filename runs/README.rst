@@ -216,3 +216,16 @@ the same results.
      - 0
      - tile pass (38 of 187 windows); top not run
      - tile 38,043 cells, 5,025.3
+   * - 020
+     - tile and top
+     - clock stage 3ab8f6c and 8bb5ad5, ECO a0f5e3a
+     - tile: ECO and views again, same files, SIGNOFF PASS again on the
+       rewritten GDS; top: GDS after the ECO, timing part of sign-off
+       (slack, electrical and clocks open); IR, power, LVS and gate
+       simulation pass on the database before the ECO
+     - tile +8.8; top -77.2 (sign-off after ECO), -145.2 before
+     - top -365.2 (func SS, sign-off after ECO)
+     - tile +15.4 (FF); top -104.2 (FF, sign-off after ECO), -154.9 before
+     - 0
+     - tile pass; top not run on the final files
+     - top: 398 cells edited by the ECO
