@@ -348,7 +348,6 @@ Not run: the top's ECO and DRC, LVS, gate simulation, levels and the rest
 of its sign-off, the clock report at FF, the four-state runs on a routed
 netlist and the hand-off.
 
-.. image:: top_routed.png
-
-The routed top before its ECO (runs/top_routed.png, made with
-scripts/layout_png.tcl from that database).
+The routed top before its ECO was pictured in runs/top_routed.png (made with
+scripts/layout_png.tcl from that database), which run 020's picture of its
+top after the ECO has replaced.

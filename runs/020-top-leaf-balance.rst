@@ -250,3 +250,9 @@ tiles are off, ran in all three scenarios on one thread each:
 
 The same three runs on run 020's final netlist were started once its ECO
 had ended.
+
+.. image:: top_routed.png
+
+The routed top after its ECO (runs/top_routed.png, made with
+scripts/layout_png.tcl from build/dmsr_top/final.odb, as ``make pictures``
+does). Run 019's picture of the top before its ECO is replaced by it.

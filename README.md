@@ -13,8 +13,8 @@ configuration ring and sequences the tiles' switched rail.
 The routed tile of run 017: the raw line buffer over weight macro W0 on the
 west edge, W1 over W2, the feature buffer, and the block register along the
 east edge (made with scripts/layout_png.tcl, as `make pictures` does, from
-its final database). runs/top_routed.png shows the routed top of run 019
-before its ECO, eight tiles in two rows of four.
+its final database). runs/top_routed.png shows the routed top of run 020
+after its ECO, eight tiles in two rows of four.
 
 ## Status
 
