@@ -303,12 +303,13 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
      - scripts/pwr_ok_timing.tcl times ``tile_pwr_ok`` free with the scan
        pins at 0 on the routed top at SS and FF, against the bound, with the
        recovery and removal checks of ``u_power_ctrl/rail_fall`` (V2).
-     - open: run 020's leaf balancing took the merge registers off the late
-       branch, and the bound no longer ends behind a chain of hold buffers,
-       but before the ECO it misses by 33.1 ps at SS at
-       ``u_merge/gen_tile_block[0].valid``, 437 ps from the clamp of tile 0
-       through four long-wire buffers; recovery and removal of
-       ``rail_fall`` meet
+     - met on run 020's final top: bound +31.9 ps at SS and +246.1 ps at
+       FF, recovery and removal of ``rail_fall`` +539.5 and +180.4 ps at
+       SS. The leaf balancing took the merge registers off the late branch,
+       so the bound no longer ends behind a chain of hold buffers, and the
+       ECO, with ``tile_pwr_ok`` free in the flow's constraints, repaired
+       the 33.1 ps it still missed before the ECO. The top is not yet
+       signed off, so the case stays open with it
      - scripts/pwr_ok_timing.tcl on runs 018 and 020
    * - C6
      - The rail-fall flag of V2 enters every tile's pass gate, so a clocked

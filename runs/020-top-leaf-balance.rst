@@ -214,6 +214,46 @@ on the final files:
      - port skew 54.5 ps at SS at ``u_power_ctrl/request`` (1 of 339; TT
        and FF pass); clock slew 70.7 ps at TT at the same register (3 pins)
      - port skew 83.7 ps (20 of 339); clock slew 207.4 ps
+   * - routing
+     - pass
+     - pass
+
+Its verdict::
+
+   SIGNOFF PARTIAL dmsr_top (not signed off): 6 passed; open: slack, clocks, electrical; not run: lock, design, ...
+
+The tiles_off mode gives the same setup and hold misses as func at SS and
+FF (setup -77.2 ps on 13 endpoints, hold -104.2 ps at FF on 962
+endpoints), because holding ``tile_pwr_ok`` low removes only the clamp
+enable paths, and the misses lie on the configuration paths into the tiles
+and between merge registers. The hold misses at FF lie between merge
+registers of the same tile block, which the ECO met by 5 ps at its estimate
+of the rerouted clock nets; the routed clock wires of the buffered nets
+came out with other delays, so a second round against the routed SPEF is
+needed.
+
+On the routed database before the ECO (build/diag020), ``signoff run
+--only levels,power,ir,grid,macros,antenna,drc,lvs,gatesim`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result (run 020 before its ECO)
+   * - power
+     - pass; each tile counts with the 40.71 mW of its own run
+   * - ir
+     - VDD 0.93% (6.54 mV), VDD_TILE 0.48% (3.35 mV), VSS 0.79%
+       (5.56 mV) at the workload, against the top's 1.8% share; the one
+       failing item says that the pending row for the old miss must go
+       (estimates)
+   * - lvs
+     - pass (metal and vias traced to the cells' pins; the kit has no LVS
+       deck)
+   * - gatesim
+     - pass, 24 of 24
+   * - grid, macros
+     - pass
 
 Four-state runs on a routed netlist
 -----------------------------------
@@ -256,3 +296,53 @@ had ended.
 The routed top after its ECO (runs/top_routed.png, made with
 scripts/layout_png.tcl from build/dmsr_top/final.odb, as ``make pictures``
 does). Run 019's picture of the top before its ECO is replaced by it.
+
+Own scripts on the final files
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - after the ECO
+     - before the ECO
+   * - ``scripts/pwr_ok_timing.tcl``, SS
+     - pass: bound +31.9 ps, recovery +539.5 ps, removal +180.4 ps
+     - bound -33.1 ps
+   * - ``scripts/pwr_ok_timing.tcl``, FF
+     - pass: bound +246.1 ps, recovery +664.7 ps, removal +127.2 ps
+     - not run
+   * - ``scripts/flat_timing.tcl``, SS
+     - fails: setup -112.1 ps, hold -70.2 ps
+     - setup -180.1 ps, hold -140.1 ps
+   * - ``scripts/flat_timing.tcl``, FF
+     - fails: hold -104.2 ps
+     - not run
+   * - ``scripts/abstract_check.tcl``, SS setup
+     - fails: 233 endpoints compared, view minus flat -0.1 to +47.9 ps,
+       111 over the 10 ps margin, the largest at ``u_tile_2/cfg_addr[11]``
+     - (run 019: up to +45.6 ps, 90 over)
+   * - ``scripts/abstract_check.tcl``, FF hold
+     - pass: 200 endpoints, the two models agree, since the worst hold
+       paths now lie between the top's own registers
+     - (run 019: up to +15.2 ps, 70 over)
+
+The ECO's repair, with ``tile_pwr_ok`` free in the flow's constraints,
+brought the bound of finding C5 to +31.9 ps at SS. Flat timing's setup miss
+(-112.1 ps) is deeper than sign-off's (-77.2 ps) by the views' missing
+derate on the tile inputs (finding C9).
+
+``scripts/clock_report.tcl`` on the final top passes at both corners: clk
+mean 601.8 ps and skew 216.5 ps at SS, 410.4 ps and 187.2 ps at FF
+(run 019 before its ECO: 631.8 ps and 274.3 ps at SS); ring_clk mean
+607.5 ps and skew 211.3 ps at SS, 425.5 ps and 170.4 ps at FF. The tile
+registers lie +0.2 to +24.7 ps from the mean of the top's clk registers at
+SS and -7.9 to +2.0 ps at FF (estimates from the tile's view). The renamed
+clock-gate clones are annotated in full.
+
+Not run on the final files: DRC, LVS, IR, power, gate simulation, levels
+and the rest of the whole sign-off, scan shift, the SLVT share and clamp
+scripts and IR at 1.25 times the workload. DRC, antenna and levels were
+started on the routed database before the ECO and had not ended when the
+session's runs were stopped; the four-state runs on the final netlist had
+not ended either.

@@ -51,7 +51,7 @@ SRAM Liberty or on the tile's views are estimates.
 | hold at FF | 0 | tile signed off: +15.4 ps; top after its ECO: -104.2 ps on 978 endpoints (`u_merge/gen_tile_block[0]` to `u_merge/gen_chain[0]`, open), which the ECO had met at its estimate | runs 017, 020 |
 | ring clock, asynchronous | 100 MHz | constrained in every mode; crossings pass on the routed top | run 018 |
 | scan shift | 100 MHz | tile: 2 chains of 2,195 flops shift correctly (`scripts/scan_shift`); top: all 20 chains (41,295 flops) shift correctly on the routed netlists of the top and the tile; shift mode met for setup at sign-off once scan_en's ring_clk paths got one shift period (commit 295e2c9) | runs 017, 018 |
-| clock insertion and skew | recorded at each level | tile: clk 228.5 ps mean, 28.7 ps skew at SS, 143.4 ps and 27.0 ps at FF (`scripts/clock_report.tcl`); top after its ECO (sign-off): port skew 54.5 ps against 50 ps at SS on 1 of 339 port registers, clock slew 70.7 ps against 60 ps at TT on 3 pins of the same register (open); before the ECO 83.7 ps on 20 registers | runs 017, 020 |
+| clock insertion and skew | recorded at each level | tile: clk 228.5 ps mean, 28.7 ps skew at SS, 143.4 ps and 27.0 ps at FF; top after its ECO: clk 601.8 ps mean, 216.5 ps skew at SS, 410.4 ps and 187.2 ps at FF, tile registers +0.2 to +24.7 ps from the top's mean at SS (`scripts/clock_report.tcl`); sign-off: port skew 54.5 ps against 50 ps at SS on 1 of 339 port registers, clock slew 70.7 ps against 60 ps at TT on 3 pins of the same register (open) | runs 017, 020 |
 | clock uncertainty | setup 30 ps, hold 10 ps | in every mode's SDC; sign-off sdc passes at both levels | runs 017, 018 |
 | I/O budgets | raw 450 ps, RGB 500 ps, ring 5 ns | in the SDC at the mean clock arrival | CI |
 | modes | func, tiles_off, shift | an SDC each at the top, func and shift at the tile; shift leaves scan_en free | CI |
@@ -63,7 +63,7 @@ SRAM Liberty or on the tile's views are estimates.
 | routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile wires on M2-M6; top routed to 0 router markers, and to 0 again after its ECO; LVS passes at both levels (top: run 020 before its ECO); DRC passes at the tile, and on run 018's top on the windows that sign-off drew (385 of 1,924) | runs 017, 018, 020 |
 | static IR drop | 3% at 1.25 x workload power (0.6% tile and 1.8% top at workload) | tile: 0.337% at the workload (sign-off), 0.42% at 1.25 times it; top at the workload (sign-off, run 020 before its ECO, tiles counted with their own 40.71 mW): VDD 0.93%, VDD_TILE 0.48%, VSS 0.79%; at 1.25 times (`scripts/ir_scaled.tcl`, run 019): VDD 1.16%, VDD_TILE 1.72% and VSS 1.89% with the tile's own drop; maps in runs/top_ir_*.png; estimates | runs 017, 019, 020 |
 | every tile output clamped | 1,048 clamps | 1,048 of 1,048 on the routed top | run 018, `scripts/check_clamps.py` |
-| `tile_pwr_ok` to the clamps | 1.0 ns | run 020 before its ECO: 33.1 ps over at SS at `u_merge/gen_tile_block[0].valid`, a long hop from the clamp of tile 0 (open); recovery and removal of `rail_fall` met | run 020, `scripts/pwr_ok_timing.tcl` |
+| `tile_pwr_ok` to the clamps | 1.0 ns | run 020 after its ECO: +31.9 ps at SS, +246.1 ps at FF; recovery and removal of `rail_fall` met (+539.5 and +180.4 ps at SS) | run 020, `scripts/pwr_ok_timing.tcl` |
 | four-state runs | no control output unknown after reset; no top output unknown with tile outputs unknown | RTL runs pass; run 019's routed top netlist (before its ECO) with the tiles' RTL passes the reload run (151,353 cycles, no unknown output, 960 blocks in 4 rows of every tile match the model), the rail loss in mid-frame (256,214 cycles) and the commanded power-down in mid-frame (257,824 cycles), each with the registers as the interface manual gives them and a clean restart | `scripts/xstate/reload.sh` on run 019 |
 | cells | 26,000 a tile and 14,000 the top planned (estimates) | tile 38,043 placed (5,173 hold buffers); top 31,003 logic cells (7,755 hold buffers) | runs 017, 018 |
 | bench, coverage, mutants | locked bars | pass at both levels in CI; the top's routed netlist of run 020 (before its ECO) passes every gate simulation | CI at d6818db, run 020 |
@@ -130,9 +130,11 @@ Open (signoff/pending lists each item with its figure):
   long tap nets at the clock stage itself (C10)
 - the tile's views carry no derate (C9): sign-off reads setup into the
   tiles up to 47 ps better than flat timing, whose figures are the ones to
-  hold; flat timing misses on the top's own paths (run 020 before its ECO:
-  setup -180.1 ps, hold -140.1 ps at SS)
-- the `tile_pwr_ok` bound (C5): 33.1 ps over at SS before run 020's ECO
+  hold; flat timing misses on the top's own paths (run 020 after its ECO:
+  setup -112.1 ps and hold -70.2 ps at SS, hold -104.2 ps at FF)
+- the top's clock report, which passes on run 020's final top at both
+  corners now that the clock-gate clones are renamed, and the `tile_pwr_ok`
+  bound (C5), met there by 31.9 ps at SS, stand with the top's sign-off
 - the tile's routed utilisation, 54.44% against 53 +/- 0.5%, from the hold
   buffers of the 30 ps input hold budget (C8)
 - runs/signoff.csv has no row for the top
