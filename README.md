@@ -32,7 +32,9 @@ repaired slews, setup and hold, and rerouted 779 nets to 0 markers. The
 timing part of sign-off on its final files leaves setup at -77.2 ps on 13
 endpoints, hold at -104.2 ps at FF on 978 endpoints, 22 slews and a port
 skew of 54.5 ps and clock slew of 70.7 ps at one register open, and passes
-parasitics, corners, exceptions, constrained and sdc. On the routed database
+parasitics, corners, exceptions, constrained, sdc and routing. On the
+final top the `tile_pwr_ok` bound and the clock report pass at both
+corners, and flat timing fails. On the routed database
 before the ECO, sign-off's IR drop, power, LVS, gate simulation, grid and
 macro checks pass (VDD 0.93%, VDD_TILE 0.48% and VSS 0.79% at the workload,
 estimates). DRC and the rest of the checks have not run on the final files.
