@@ -288,8 +288,11 @@ tiles are off, ran in all three scenarios on one thread each:
        of each tile
      - 3,475 s
 
-The same three runs on run 020's final netlist were started once its ECO
-had ended.
+On run 020's final netlist (build/dmsr_top/final.v, after the ECO) the
+reload run passes as well: 151,353 cycles checked, no unknown top output,
+960 blocks in 4 rows of each tile match the model. The rail-loss and
+power-down runs on it were started at the same time and had not ended when
+the session's runs were stopped.
 
 .. image:: top_routed.png
 
@@ -344,5 +347,5 @@ Not run on the final files: DRC, LVS, IR, power, gate simulation, levels
 and the rest of the whole sign-off, scan shift, the SLVT share and clamp
 scripts and IR at 1.25 times the workload. DRC, antenna and levels were
 started on the routed database before the ECO and had not ended when the
-session's runs were stopped; the four-state runs on the final netlist had
-not ended either.
+session's runs were stopped; of the four-state runs on the final netlist
+only the reload run ended.

@@ -66,7 +66,7 @@ SRAM Liberty or on the tile's views are estimates.
 | static IR drop | 3% at 1.25 x workload power (0.6% tile and 1.8% top at workload) | tile: 0.337% at the workload (sign-off), 0.42% at 1.25 times it; top at the workload (sign-off, run 020 before its ECO, tiles counted with their own 40.71 mW): VDD 0.93%, VDD_TILE 0.48%, VSS 0.79%; at 1.25 times (`scripts/ir_scaled.tcl`, run 019): VDD 1.16%, VDD_TILE 1.72% and VSS 1.89% with the tile's own drop; maps in runs/top_ir_*.png; estimates | runs 017, 019, 020 |
 | every tile output clamped | 1,048 clamps | 1,048 of 1,048 on the routed top | run 018, `scripts/check_clamps.py` |
 | `tile_pwr_ok` to the clamps | 1.0 ns | run 020 after its ECO: +31.9 ps at SS, +246.1 ps at FF; recovery and removal of `rail_fall` met (+539.5 and +180.4 ps at SS) | run 020, `scripts/pwr_ok_timing.tcl` |
-| four-state runs | no control output unknown after reset; no top output unknown with tile outputs unknown | RTL runs pass; run 019's routed top netlist (before its ECO) with the tiles' RTL passes the reload run (151,353 cycles, no unknown output, 960 blocks in 4 rows of every tile match the model), the rail loss in mid-frame (256,214 cycles) and the commanded power-down in mid-frame (257,824 cycles), each with the registers as the interface manual gives them and a clean restart | `scripts/xstate/reload.sh` on run 019 |
+| four-state runs | no control output unknown after reset; no top output unknown with tile outputs unknown | RTL runs pass; run 020's final top netlist with the tiles' RTL passes the reload run (151,353 cycles, no unknown output, 960 blocks in 4 rows of every tile match the model); run 019's routed netlist before its ECO also passes the rail loss in mid-frame (256,214 cycles) and the commanded power-down in mid-frame (257,824 cycles), each with the registers as the interface manual gives them and a clean restart | `scripts/xstate/reload.sh` on runs 019 and 020 |
 | cells | 26,000 a tile and 14,000 the top planned (estimates) | tile 38,043 placed (5,173 hold buffers); top 31,003 logic cells (7,755 hold buffers) | runs 017, 018 |
 | bench, coverage, mutants | locked bars | pass at both levels in CI; the top's routed netlist of run 020 (before its ECO) passes every gate simulation | CI at d6818db, run 020 |
 
@@ -140,9 +140,9 @@ Open (signoff/pending lists each item with its figure):
 - the tile's routed utilisation, 54.44% against 53 +/- 0.5%, from the hold
   buffers of the 30 ps input hold budget (C8)
 - runs/signoff.csv has no row for the top
-- the four-state runs on the final netlist after the ECO, the hand-off
-  views from a signed-off top and the abstract check after the ECO; release
-  1.0 is not made
+- the rail-loss and power-down four-state runs on the final netlist after
+  the ECO (they pass on run 019's routed netlist), the hand-off views from a
+  signed-off top; release 1.0 is not made
 - six mutants survive (tile 8 and 91, top 20, 90, 97 and 108), each
   explained in tb/README.rst
 
