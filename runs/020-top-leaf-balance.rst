@@ -254,6 +254,16 @@ On the routed database before the ECO (build/diag020), ``signoff run
      - pass, 24 of 24
    * - grid, macros
      - pass
+   * - drc
+     - pass on the 385 of 1,924 windows that sign-off drew (5,710 s)
+   * - levels
+     - pass, with the tile's PASS on the same GDS and RTL
+   * - antenna
+     - not applicable
+
+and the workload power of the whole engine, 334.62 mW (estimate). Its
+verdict, ``SIGNOFF FAIL`` on ir alone, comes from the pending row of the old
+IR miss, which that check asked to remove and which is gone.
 
 Four-state runs on a routed netlist
 -----------------------------------
@@ -345,7 +355,6 @@ clock-gate clones are annotated in full.
 
 Not run on the final files: DRC, LVS, IR, power, gate simulation, levels
 and the rest of the whole sign-off, scan shift, the SLVT share and clamp
-scripts and IR at 1.25 times the workload. DRC, antenna and levels were
-started on the routed database before the ECO and had not ended when the
-session's runs were stopped; of the four-state runs on the final netlist
-only the reload run ended.
+scripts and IR at 1.25 times the workload (they ran on the routed database
+before the ECO, as above). Of the four-state runs on the final netlist only
+the reload run ended; the rail-loss and power-down runs were stopped.

@@ -35,9 +35,10 @@ skew of 54.5 ps and clock slew of 70.7 ps at one register open, and passes
 parasitics, corners, exceptions, constrained, sdc and routing. On the
 final top the `tile_pwr_ok` bound and the clock report pass at both
 corners, and flat timing fails. On the routed database
-before the ECO, sign-off's IR drop, power, LVS, gate simulation, grid and
-macro checks pass (VDD 0.93%, VDD_TILE 0.48% and VSS 0.79% at the workload,
-estimates). DRC and the rest of the checks have not run on the final files.
+before the ECO, sign-off's DRC, LVS, IR drop, power, gate simulation,
+levels, grid and macro checks pass (VDD 0.93%, VDD_TILE 0.48% and VSS
+0.79% at the workload, 334.62 mW, estimates). These have not run on the
+final files.
 Every miss stands in signoff/pending with its figure and cause.
 
 Runs 015 to 018 were made on an earlier history of this repository, and
@@ -126,8 +127,7 @@ Open (signoff/pending lists each item with its figure):
   estimate of the rerouted clock nets but not once they were routed; 22
   slews up to 0.493 ns; port skew 54.5 ps and clock slew 70.7 ps at
   `u_power_ctrl/request`. DRC, LVS, IR, gate simulation and levels have not
-  run on the final files (on the database before the ECO, LVS, IR, power
-  and gate simulation pass)
+  run on the final files (on the database before the ECO they pass)
 - a second ECO round against the routed parasitics, and buffering of the
   long tap nets at the clock stage itself (C10)
 - the tile's views carry no derate (C9): sign-off reads setup into the
