@@ -211,6 +211,18 @@ proc balance_leaves {window candidates} {
     return $changed
 }
 
+# Long clock wires
+# The tree builder leaves clock nets of up to 177 um between buffers. Routed, those of 81 to 97 um
+# gave up to 82.4 ps of slew at register clock pins at TT against sign-off's 60 ps (run 023), and the
+# ECO that buffered them on the routed top judged the new clock buffers by estimate and broke hold and
+# port skew (finding C12). They are buffered here instead, ahead of the balancing below, so that the
+# balancing, the hold repair and the routing all see the tree that sign-off times, and no ECO edits a
+# clock net (finding C10). The nets of run 023's slews were routed about a fifth longer than their
+# estimates, so the limit stands at 50 um.
+repair_clock_nets -max_wire_length 50
+detailed_placement
+estimate_parasitics -placement
+
 set start [clock seconds]
 for {set round 0} {$round < 3} {incr round} {
     set changed [balance_leaves 30.0 4]

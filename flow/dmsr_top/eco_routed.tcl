@@ -17,9 +17,9 @@
 # round, which routed every net again.
 set repair_arguments {-setup_margin 12 -hold_margin 5 -max_buffer_percent 40 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
 set repair_design_first 1
-# Clock nets that run 81 to 97 um from their buffer left up to 82.4 ps of clock slew at TT against
-# 60 ps in run 023 (74.3 ps in run 022), under the first round's limit of 100 um.
-set clock_wire_limit 70
+# Run 023's second round buffered the clock wires over 70 um and, judging them by estimate, left hold
+# at -58.3 ps (finding C12); the clock stage buffers them now (clock.tcl), so clock_wire_limit stays
+# unset here.
 set ::env(ECO_REROUTE) changed
 set reroute_all_above 4000
 

@@ -7,6 +7,15 @@ set_case_analysis 0 [get_ports scan_mode]
 
 source flow/dmsr_top/top.sdc
 
+# The tile's timing views leave out the derates that the top applies to its own cells, so the top
+# timed with them reads setup at the tile inputs up to 47.9 ps better than flat timing with the tile
+# netlists (run 020, finding C9; run 023: -12.7 ps against -46.7 ps on the same path into u_tile_4).
+# The flow therefore keeps 40 ps more setup margin at the tile clock pins than the clock's 30 ps, so
+# that flat timing passes as well; sign-off's modes keep the specification's uncertainty. A pin's
+# uncertainty replaces the clock's, so hold is set again at the clock's value.
+set_clock_uncertainty -setup 70 [get_pins u_tile_*/clk]
+set_clock_uncertainty -hold 10 [get_pins u_tile_*/clk]
+
 # scan_en is a case-analysis constant in every sign-off mode and changes only between shift and capture,
 # which run at 100 MHz; the flow leaves it free so that chain hold gets repaired, and bounds its tree
 # across the die, into both clock domains, by one shift period
