@@ -337,6 +337,7 @@ set window 25.0
 set clock_slew 45.0
 set moved 0
 set delayed 0
+set ::move_late_registers 0
 set ::port_means [top_clock_means]
 set start [clock seconds]
 set port_pins [port_register_pins]
@@ -352,7 +353,10 @@ for {set round 0} {$round < 4} {incr round} {
         set worst [expr {max(abs($slow), abs($fast))}]
         if {$worst <= $window} continue
         set iterm [sta::sta_to_db_pin $pin]
-        if {$slow > 0 && $fast > 0} {
+        # No move stood in run 023 (each was undone) and none was needed in run 024's first clock
+        # stage; in its second, a move between the long-wire repair's nets stopped the stage with
+        # EST-0104. A late register is therefore only reported below.
+        if {$slow > 0 && $fast > 0 && $::move_late_registers} {
             set net [$iterm getNet]
             set earlier [earlier_net $net]
             if {$earlier eq "NULL"} continue
