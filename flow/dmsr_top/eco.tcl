@@ -19,6 +19,10 @@ set repair_design_first 1
 # takes as long as the flow's own route (run 019: 7,221 s), so it is kept for edits of more than
 # 4,000 cells; run 018's incremental route stalled at 727 markers after 3,094 edits.
 set ::env(ECO_REROUTE) changed
+# Run 024's first round stopped in detailed routing with DRT-1231 on a scan enable pin beside a new
+# hold buffer, and its second attempt stayed at 570 markers; the nets of the cells beside each edit
+# are routed again with the edited ones.
+set reroute_neighbours 0.05
 set reroute_all_above 4000
 # the incremental route crosses the tiles on M7, as the flow's route does (layers.tcl)
 source $::env(PROJECT_DIR)/flow/dmsr_top/layers.tcl

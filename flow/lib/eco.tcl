@@ -128,6 +128,54 @@ foreach net [$block getNets] {
     lappend rerouted $net
 }
 puts "eco: [llength $rerouted] nets changed"
+
+# A pin beside a new or resized cell can lose its access points while its net keeps its wires, and the
+# detailed router then stops with DRT-1231; routing again after that left run 024's top at 570 markers
+# that no later pass touched. A level can ask for the signal nets of every cell within the given
+# distance (um) of a new, resized or moved cell to be routed again with them, so that their pins get
+# new access points; clock nets keep their wires.
+if {[info exists reroute_neighbours]} {
+    set reach [ord::microns_to_dbu $reroute_neighbours]
+    set bin [ord::microns_to_dbu 5]
+    set grid [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend grid "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+    }
+    set listed [dict create]
+    foreach net $rerouted { dict set listed [$net getName] 1 }
+    set neighbours 0
+    set added 0
+    foreach name [dict keys $touched] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+                if {![dict exists $grid "$bx,$by"]} continue
+                foreach other [dict get $grid "$bx,$by"] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+                    incr neighbours
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+                        if {[dict exists $listed [$net getName]]} continue
+                        dict set listed [$net getName] 1
+                        lappend rerouted $net
+                        incr added
+                    }
+                }
+            }
+        }
+    }
+    puts "eco: $added signal nets of cells within $reroute_neighbours um of the edits are routed again as well"
+}
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne "" ? $::env(ECO_REROUTE) : "changed"}]
 if {$reroute ni {all changed}} { error "eco: ECO_REROUTE must be all or changed, not $reroute" }
 # a level can route every net afresh only once the edits pass a number of cells
@@ -173,6 +221,10 @@ for {set round 1} {[llength $rerouted]} {incr round} {
     }
     if {$round == 3 || ![llength $stranded]} { error "eco: detailed routing failed: $failure" }
     puts "eco: round $round left [llength $stranded] pins without access, their nets route again: $stranded"
+    # the stopped pass may have written part of its wiring, so every net of the edit starts again too
+    foreach net $rerouted {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
 }
 if {[design_is_routed] == 0} { error "eco: nets left unrouted" }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
