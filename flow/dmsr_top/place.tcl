@@ -92,47 +92,6 @@ foreach tile [$block getInsts] {
 }
 puts "place: $moved registers moved beside the tile inputs that they drive"
 
-# Reset synchroniser
-# irq and tile_pwr_req fall with the core reset (finding C1), so each has a path from the reset
-# synchroniser's last stage through the reset buffers and an output gate of the register block or the
-# power controller to its pin in the middle of the north edge. The placer put the synchroniser at the
-# west edge beside rst_n, about 180 um from those gates and 360 um from the pins: run 023's sign-off
-# read irq at -4.3 ps, and run 024's ECO resized every gate on the tile_pwr_req path and still left it
-# at -19.9 ps of setup at its estimate. The synchroniser goes beside the two output gates instead; its
-# input from rst_n is asynchronous, with a cycle of max delay (top.sdc), and the reset copies behind
-# it have a cycle for recovery.
-proc port_gate {port} {
-    set block [ord::get_db_block]
-    set net [[$block findBTerm $port] getNet]
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set driver [pin_driver $net]
-        if {$driver eq "NULL"} { error "place: $port has no driver" }
-        set cell [$driver getInst]
-        if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} { return $cell }
-        set net [[$cell findITerm A] getNet]
-    }
-    error "place: no gate found behind $port"
-}
-set gates [list [port_gate irq] [port_gate tile_pwr_req]]
-set x 0
-set y 0
-foreach gate $gates {
-    lassign [$gate getLocation] gate_x gate_y
-    incr x $gate_x
-    incr y $gate_y
-}
-set x [expr {$x / [llength $gates]}]
-set y [expr {$y / [llength $gates]}]
-set synchroniser [lmap inst [$block getInsts] { expr {[string match u_reset_sync/* [$inst getName]] ? $inst : [continue]} }]
-if {![llength $synchroniser]} { error "place: no cells in u_reset_sync" }
-foreach inst $synchroniser {
-    lassign [$inst getLocation] old_x old_y
-    $inst setLocation $x $y
-}
-puts [format "place: %d cells of u_reset_sync moved from (%.1f, %.1f) beside %s at (%.1f, %.1f) um" \
-    [llength $synchroniser] [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] \
-    [join [lmap gate $gates { $gate getName }] " and "] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-
 # three clk chains of equal length, and one ring_clk chain
 set stripe [ord::microns_to_dbu 4]
 set flops [scan_order [lmap inst [scan_flops clk] { path_position $inst }] $stripe]
