@@ -9,7 +9,7 @@ to R12 are the findings on the plan and S1 to S6 those on the revised plan.
 V1 and V2 are faults found in the RTL after the reviews, C1 to C5 those
 shown after the first routed top (run 014), C6 to C8 those met while
 closing runs 017 and 018, C9 and C10 those found on the routed tops of
-runs 019 and 020, C11 that found on run 020's ECO result, and C12 that found on the ECO rounds of run 023. The C rows have a table of their own below. Bench runs are named by bench and plusargs, and the project's own
+runs 019 and 020, C11 that found on run 020's ECO result, C12 that found on the ECO rounds of run 023, and C13 that found on the ECO route of run 024. The C rows have a table of their own below. Bench runs are named by bench and plusargs, and the project's own
 scripts by their path. A cover that does not exist yet is marked as such.
 
 .. list-table::
@@ -358,11 +358,17 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
        timing at every tile input, and 11.5 to 15.2 ps of hold better on
        the merge registers behind tile 1.
      - medium
-     - none yet; flat timing (scripts/flat_timing.tcl) is the figure to
-       hold, and the views against flat timing are checked by
-       scripts/abstract_check.tcl
-     - open
-     - ``make abstract-check`` on run 019's routed top
+     - The flow's constraints give the tile clock pins 70 ps of setup
+       uncertainty against the clock's 30 ps (commit 1b6e07b), so that the
+       flow keeps 40 ps more at the tile inputs. Flat timing
+       (scripts/flat_timing.tcl) is the figure to hold, and the views
+       against flat timing are checked by scripts/abstract_check.tcl.
+     - open: in run 024 flat setup passes at SS (+4.4 ps, from -46.7 ps in
+       run 023), flat hold misses at FF by 9.7 ps from ``scan_in[14]`` into
+       tile 7's scan chain, and the views read up to 48.0 ps of setup and
+       15.3 ps of hold better than flat; a hold margin at the tile pins is
+       the next fix
+     - ``make abstract-check`` on run 019's routed top; run 024
    * - C10
      - The top's clk tree leaves nets of up to 175 um between a last tap
        and its leaf buffers, and ring_clk leaves that reach station clock
@@ -371,15 +377,17 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
        saw more than 60 ps of slew, which set the setup, hold and port skew
        misses of the routed top before its ECO.
      - high
-     - The ECO buffers every clock wire longer than 100 um before its
-       repairs (commit f0fd60e): at the flow's SPEF setup went from -184.9
-       to -60.8 ps and hold from -152.9 to -22.0 ps with 57 buffers on 46
-       nets, before any timing repair. The clock stage should buffer them
-       as well, after its own moves.
-     - open; fix in the ECO of run 020. Clock nets of 81 to 97 um, under
-       the ECO's limit, still left 82.4 ps of clock slew at TT in run 023,
-       and buffering them in later ECO rounds broke hold and port skew (C12)
-     - runs 020, 023
+     - The clock stage buffers every clock net longer than 50 um
+       (``repair_clock_nets -max_wire_length 50``) ahead of its leaf
+       balancing, tile alignment, port-register alignment and timing repair
+       (commit 1b6e07b), and no ECO round buffers clock wires any more. The
+       wires that cross a tile keep their length, since their buffers are
+       legalised at the tile's edges; the slew at register clock pins is what
+       sign-off holds.
+     - fixed in the clock stage: sign-off's timing part on run 024's first
+       ECO result read clock slew 39.2 ps at TT at most (82.4 ps in run 023),
+       with port skew and every other clocks item passing
+     - runs 020, 023, 024
    * - C11
      - The top's global router left M7 over the tiles unused although the
        tiles' abstract blocks only M1 to M6: with M7 the top of its range,
@@ -410,8 +418,27 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
        62.6 ps. A third round buffered 19 more clock nets and its own repair
        stopped at -55.8 ps of setup into ``tile_pwr_req``.
      - high
-     - none yet; the default flow keeps one round. The long clock wires
-       must be buffered in the clock stage, ahead of its alignment and
-       timing repair (C10), so that no ECO round changes a clock net.
-     - open
-     - run 023
+     - The long clock wires are buffered in the clock stage (C10), and no
+       ECO round changes a clock net (commit 1b6e07b); the first round keeps
+       10 ps of hold in hand. In run 024 the round met setup except at
+       ``tile_pwr_req`` and hold +10.0 ps at its estimate with 517 edited
+       cells, and sign-off's timing part on its result read setup +4.9 ps at
+       SS and hold +4.4 ps at FF.
+     - fixed in the ECO: the gap between the round's estimate and sign-off
+       fell from 39 ps (run 023) to under 6 ps of hold
+     - runs 023, 024
+   * - C13
+     - The top's ECO routes again only the nets whose pins it changed. In
+       run 024 its detailed route stopped with DRT-1231 on a scan enable pin
+       beside a new hold buffer, whose net had kept its wires; routing again
+       with only that net's wires removed stayed at 570 markers for 60 passes
+       that changed nothing, 254 of them between the loader FIFOs' clock
+       root nets and the supply rails on M1 and M2.
+     - high
+     - The ECO routes again the signal nets of every cell within 0.05 um of
+       an edit (2,640 more nets in run 024), so that their pins get new
+       access points, and a route stopped by DRT-1231 starts every net of
+       the edit again (commit b95ae2a). Clock nets keep their wires.
+     - fixed in the ECO: the same edits of run 024 routed to 0 markers (5,614,
+       790, 633, 11, 6, 2, 2, 1, 1, 0)
+     - run 024

@@ -685,13 +685,17 @@ final files of its ECO stage, and runs 019, 020, 022 and 023 built the tile
 again and gave SIGNOFF PASS with the same figures (setup +8.8 ps at SS,
 hold +15.4 ps at FF, 40.7 mW), which runs/signoff.csv records.
 
-The engine is not signed off. In run 023 the top's whole sign-off ran on
-its final files after one ECO round and gave SIGNOFF OPEN with 27 checks
-passing, DRC, LVS, IR, power, gate simulation, equivalence, crossings and
-electrical among them. The four-state runs on the final netlist, scan
-shift, the ``tile_pwr_ok`` bound, the clock report, the SLVT share and the
-clamp count pass as well. The items below are open, and each stands in
-signoff/pending with its figure.
+The top is signed off. In run 024 the top's whole sign-off ran on its final
+files and gave SIGNOFF PASS with 29 checks (setup +4.4 ps at SS, hold
++4.5 ps at FF, clock slew 39.2 ps at TT, port skew 24.7 ps on clk, IR 0.96%
+at most at the workload, 334.88 mW), which runs/signoff.csv records. The
+four-state runs on the final netlist, scan shift, the ``tile_pwr_ok`` bound
+(+95.8 ps at SS), the clock report, IR at 1.25 times the workload (VDD_TILE
+1.72% and VSS 1.74% of 3% with the tile's own drop, estimates), the SLVT
+share and the clamp count pass on the same files. The items below are open,
+and each stands in signoff/pending with its figure. The margins at sign-off
+are a few picoseconds: a chip that times the engine flat from the netlists
+and SPEF, as the views section above describes, reads the flat figures.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -700,46 +704,25 @@ signoff/pending with its figure.
      - figure
      - limit
      - run
-   * - setup at SS, func
-     - -12.7 ps on 7 endpoints, ``u_station_4`` loader FIFO to
-       ``u_tile_4/cfg_wdata``
-     - 0 ps
-     - 023
-   * - setup at SS to ``irq``
-     - -4.3 ps from ``u_reset_sync/stage_2``
-     - 0 ps
-     - 023
-   * - hold, func
-     - -19.2 ps at FF on 103 endpoints, -9.1 ps at TT on 76
-     - 0 ps
-     - 023
-   * - clock slew at TT
-     - 82.4 ps on 3 pins (``u_power_ctrl/request``)
-     - 60 ps
-     - 023
    * - flat timing with all eight tiles (scripts/flat_timing.tcl)
-     - setup -46.7 ps at SS, hold -19.2 ps at FF
+     - hold -9.7 ps at FF from ``scan_in[14]`` into tile 7's scan chain;
+       setup +4.4 ps at SS
      - 0 ps
-     - 023
-   * - tile views against flat timing (scripts/abstract_check.tcl), setup
-       at SS
-     - views better by up to 47.9 ps, 111 of 233 endpoints over the
-       margin
+     - 024
+   * - tile views against flat timing (scripts/abstract_check.tcl)
+     - setup at SS: views better by up to 48.0 ps, 21 of 214 endpoints
+       over the margin; hold at FF: up to 15.3 ps, 95 of 294 over
      - 10 ps
-     - 020
+     - 024
    * - routed tile utilisation (scripts/check_floorplan.tcl)
      - 54.44%
      - 53 +/- 0.5%
      - 017
 
-runs/signoff.csv holds no row for the top. IR at 1.25 times the workload
-(scripts/ir_scaled.tcl) passes on run 023's top, with VDD_TILE at 1.72% and
-VSS at 1.68% of 3% once the tile's own drop is added (estimates).
-
 These were not checked in full:
 
 - DRC of the top passed on the 385 of 1,924 windows that sign-off drew
-  (run 020 before its ECO), and that of the tile on 38 of 187 (run 017).
+  (run 024, after its ECO), and that of the tile on 38 of 187 (run 017).
 - The direct path of ``tile_pwr_ok`` to the clamps is timed by
   ``scripts/pwr_ok_timing.tcl`` and by no sign-off mode (see Rail loss).
 - Sign-off does not judge the UPF or which supply a cell is on.

@@ -670,6 +670,25 @@ came -15.7 to +11.1 ps from the mean of the top's clk registers at SS after
 one step each; the top's own report failed there on partly annotated clock
 drivers, and sign-off measured a port skew of 92.5 ps.
 
+Since run 024 the clock stage first buffers every clock net longer than
+50 um (``repair_clock_nets -max_wire_length 50``), before any of the
+alignment below, so that the alignment, the timing repair and the routing
+all see the tree as sign-off times it; no ECO round edits a clock net
+(finding C10 of *Portumna-DMSR design review*). In run 024 it put 165
+buffers in 79 nets, on top of the tree builder's 50 in 18. Wires that cross
+a tile keep their length, since their buffers are legalised at the tile's
+edges. Run 023's clock nets of 81 to 97 um had left 82.4 ps of slew at
+register clock pins at TT against sign-off's 60 ps; run 024's sign-off read
+39.2 ps at most.
+
+The tile's timing views carry no derate (``write_timing_model`` leaves the
+5% on-chip variation out), so the top timed with them reads setup at the
+tile inputs better than flat timing does: run 023's worst path read
+-12.7 ps at sign-off and -46.7 ps flat (finding C9). Since run 024 the
+flow's constraints (flow/dmsr_top/flow.sdc) give the tile clock pins a setup
+uncertainty of 70 ps against the clock's 30 ps, so that the flow keeps
+40 ps more at the tile inputs; sign-off's mode constraints are unchanged.
+
 The tree builder places its last taps where the tiles leave room, mostly
 in the middle channel, and hangs leaves far up the vertical channels on them
 through long buffered wires. In run 019 this clocked 293 merge registers in
@@ -692,7 +711,11 @@ buffer at its clock pin if it is early, or takes its clock from the net one
 buffer (or one inverter pair) nearer the root if it is late, never past a
 clock gate. The registers are treated in rounds, with one wire estimate a
 round. In run 019 the 325 port registers took 191 delay buffers and 4 moves
-and all came within 25 ps of the mean at the flow's estimate.
+and all came within 25 ps of the mean at the flow's estimate. Since run 024
+a late register is only reported, not moved: in run 023 every move was
+undone, and in run 024 a move onto a net that the long-wire repair had made
+stopped the stage with EST-0104 (``move_late_registers`` in the script).
+Run 024's first top took 154 delay buffers and left none outside 25 ps.
 
 Cells at the tile boundary are placed by script. After global placement
 (flow/dmsr_top/place.tcl) a register that drives an input of exactly one
@@ -1612,47 +1635,51 @@ at the slow and fast corners before the repair.
      - up to a fifth of the cells (the tool's default)
    * - top, first round
      - 12 ps
-     - 20 ps
-     - 100 um
+     - 10 ps
+     - (none)
      - up to 40% of the cells, with no buffer removed
    * - top, second round
      - 12 ps
      - 5 ps
-     - 70 um
+     - (none)
      - up to 40% of the cells, with no buffer removed
 
 The tile keeps 5 ps of hold margin against its routed wires, because flat
-timing of the top takes a few ps from the tile's own paths. The top's first
-round judges the nets that it reroutes by estimate and reads one SPEF for
+timing of the top takes a few ps from the tile's own paths. The top's
+rounds judge the nets that they reroute by estimate and read one SPEF for
 both corners, while sign-off extracts each corner from the routed result.
-In run 022 the round met setup +1.4 ps and hold +5.0 ps at its estimate,
-and sign-off then read setup -10.5 ps at SS and hold -19.8 ps at FF. The
-first round's margins of 12 ps and 20 ps come from those gaps of 11.9 and
-24.8 ps. In run 023 the 20 ps hold margin took 5,765 hold buffers, so that
-every net was routed again, and sign-off still read hold -19.2 ps at FF.
-The second round reads the routed parasitics of every net that it leaves
-alone, so 5 ps of hold margin serve it. Its clock wire limit of 70 um takes
-in the clock nets of 81 to 97 um that left up to 82.4 ps of clock slew at
-TT in run 023. The later rounds are not part of the default flow, because
-in run 023 the second round's clock buffers cleared the clock slew but left
-hold at -58.3 ps at FF and port skew at 62.6 ps at sign-off, and the third
-round's own repair stopped at -55.8 ps of setup into ``tile_pwr_req``
-(finding C12 of *Portumna-DMSR design review*). Removing a buffer on the routed top stopped the
-repair with GRT-0703 (run 020), so the top's repair removes none. The hold margin
-of 20 ps in the tile's earlier stages stands in for wires that are not yet
-routed. The top needs more hold buffers on its shift and input-stage paths
-than the default limit allows (run 012).
+Up to run 023 the top's rounds also buffered the clock wires over a limit
+(100 um in the first round, 70 um in the second) and judged those clock
+nets by estimate as well: in run 022 the first round met hold +5.0 ps at its
+estimate and sign-off read -19.8 ps at FF, in run 023 a 20 ps hold margin
+took 5,765 hold buffers, so that every net was routed again, and sign-off
+still read -19.2 ps, and the second round's clock buffers cleared the clock
+slew but left hold at -58.3 ps and port skew at 62.6 ps (finding C12 of
+*Portumna-DMSR design review*). Since run 024 the clock stage buffers every
+clock net over 50 um (section Clocks; finding C10), and no round edits a
+clock net. The first round keeps 10 ps of hold in hand: in run 024 it met
+hold +10.0 ps at its estimate and sign-off read +4.5 ps at FF on the final files. The second
+round reads the routed parasitics of every net that it leaves alone, so
+5 ps of hold margin serve it; it is not part of the default flow. Removing a
+buffer on the routed top stopped the repair with GRT-0703 (run 020), so the
+top's repair removes none. The hold margin of 20 ps in the tile's earlier
+stages stands in for wires that are not yet routed. The top needs more hold
+buffers on its shift and input-stage paths than the default limit allows
+(run 012).
 
 The stage runs these steps:
 
 1. The fill cells are removed, and inside an incremental global route that
-   collects every net changed from the first edit on, the top's clock wires
-   longer than the round's limit get buffers (``repair_clock_nets``), slews and loads
-   are repaired, and ``repair_timing`` runs with the settings above.
+   collects every net changed from the first edit on, slews and loads are
+   repaired, and ``repair_timing`` runs with the settings above. A level can
+   still ask for its clock wires over a limit to be buffered
+   (``repair_clock_nets``); neither level does.
 2. Only new and resized cells are legalised, and every other cell stays
    where it is.
-3. Nets whose pins changed or moved lose their wires, and the incremental
-   global route gives them new guides. At the top every signal net loses
+3. Nets whose pins changed or moved lose their wires, and at the top so do
+   the signal nets of every cell within 0.05 um of a new, resized or moved
+   cell, so that their pins get new access points (finding C13; 2,640 more
+   nets in run 024). The incremental global route gives them new guides. At the top every signal net loses
    its wires once more than 4,000 cells were edited, since in run 018 the
    routed wires around 3,094 new or resized cells held the router at 727
    markers for 60 passes, while a route of every net takes as long as the
@@ -1660,8 +1687,10 @@ The stage runs these steps:
 4. Detailed routing runs with the flow's settings and keeps every net that
    still has its wires. A pin next to a new cell can lose its last access
    point while its net keeps the old wires (DRT-1231). Such nets lose their
-   wires and are routed again, in at most 3 rounds, after which the stage
-   fails.
+   wires, every net of the edit starts again with them, and the route runs
+   again, in at most 3 rounds, after which the stage fails. In run 024,
+   before the neighbours were routed again, a second route after DRT-1231
+   with only the stranded net's wires removed stayed at 570 markers.
 5. The antennas are checked, and fill and the supply connections are put
    back.
 6. The flow's own final report and GDS steps run on the result.

@@ -265,3 +265,19 @@ the same results.
      - 0
      - top DRC passes (first round's final files)
      - top: 5,837 cells added by the first round (5,765 hold buffers)
+   * - 024
+     - top
+     - 1b6e07b (flow), 2374afa (ECO by hand), a0afd66 (sign-off)
+     - clock stage buffers clock nets over 50 um; ECO edits no clock net
+       and routes the nets beside its edits again; whole sign-off of the
+       final files: SIGNOFF PASS (first of the top); a second top with the
+       reset synchroniser moved (024b) stopped at -170.6 ps into
+       ``tile_pwr_req``
+     - top +4.4 (sign-off)
+     - 0
+     - top +4.5 (FF, sign-off)
+     - 0
+     - top DRC and LVS pass; router markers 0 after the ECO (570 in the
+       first attempt, 024a)
+     - top: 31,264 placed cells, 4,713.4 um2 of cells; 517 cells edited by
+       the ECO

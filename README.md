@@ -24,26 +24,24 @@ and got the same database, netlist, SDC and views by checksum, and its
 whole `signoff run` passed again (29 checks) with the same figures, which
 are in runs/signoff.csv.
 
-The engine as a whole is **not signed off**. Run 023 (top flow of commit
-19da2e4, one ECO round) rebuilt both levels from an empty cache. The top's
-whole `signoff run` on its final files gives:
+The top is **signed off**, with the own-script misses listed below. Run 024 (top flow of commit
+1b6e07b, its ECO stage run again by hand at commit 2374afa on the same
+routed top) gives, in the top's whole `signoff run` on its final files at
+commit a0afd66:
 
-    SIGNOFF OPEN dmsr_top (not signed off): 27 passed; open: slack, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dmsr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Setup misses by 12.7 ps at SS on 7 endpoints (the read pointer of station
-4's loader FIFO into `u_tile_4` through a chain of `BUFx2` fanout buffers)
-and by 4.3 ps into `irq`, hold by 19.2 ps at FF on 103 endpoints, and the
-clock slew is 82.4 ps against 60 ps at TT on 3 pins. DRC, LVS, IR (VDD 0.97%,
-VDD_TILE 0.48%, VSS 0.67% at the workload), power, gate simulation,
-equivalence, crossings, electrical and every other timing item pass. The
-ECO's 20 ps hold margin of this run buffered 5,765 endpoints and routed
-every net again without closing hold, and two further ECO rounds that
-buffered long clock wires cleared the clock slew but broke hold and port
-skew (finding C12), so the clock wires are to be buffered in the clock
-stage (finding C10). The `tile_pwr_ok` bound (+30.7 ps at SS) and the
-clock report pass; flat timing fails (setup -46.7 ps at SS, hold -19.2 ps
-at FF).
-Every miss stands in signoff/pending with its figure and cause.
+Setup is met by 4.4 ps at SS and hold by 4.5 ps at FF, and the clock slew is
+39.2 ps at TT at most: the clock stage now buffers every clock net over
+50 um, so that no ECO round edits a clock net (findings C10 and C12 of the
+design review), and the ECO routes the nets beside its edits again, which
+took its detailed route to 0 markers (finding C13). The own scripts pass
+on the same final files except flat timing at FF (hold -9.7 ps from
+`scan_in[14]` into tile 7's scan chain; setup at SS passes by 4.4 ps) and
+the views-against-flat comparison, both from the tile views' missing
+derates (finding C9). The tile views, the hand-off and release 1.0 from a
+clean checkout are still to come. Every miss stands in signoff/pending with
+its figure and cause.
 
 Runs 015 to 018 were made on an earlier history of this repository, and
 the commits that their records name belong to it (runs/README.rst says
@@ -54,33 +52,33 @@ SRAM Liberty or on the tile's views are estimates.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile signed off: setup +8.8 ps; top: -12.7 ps on 7 endpoints (`u_station_4` loader to `u_tile_4/cfg_wdata`) and -4.3 ps to `irq` (open); before the ECO -16.3 ps (flow's report) | runs 017, 023 |
-| hold at FF | 0 | tile signed off: +15.4 ps; top: -19.2 ps on 103 endpoints (`u_station_3` loader FIFO scan links, open), which the ECO had met at its estimate | runs 017, 023 |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile signed off: setup +8.8 ps; top signed off: setup +4.4 ps (sign-off); flat with the eight tiles' netlists +4.4 ps (`scripts/flat_timing.tcl`) | runs 017, 024 |
+| hold at FF | 0 | tile signed off: +15.4 ps; top signed off: +4.5 ps (sign-off); flat -9.7 ps from `scan_in[14]` into tile 7's scan chain (open, finding C9) | runs 017, 024 |
 | ring clock, asynchronous | 100 MHz | constrained in every mode; crossings pass on the routed top | run 018 |
-| scan shift | 100 MHz | tile: 2 chains of 2,195 flops shift correctly (`scripts/scan_shift`); top: all 20 chains (41,295 flops) shift correctly on the final netlists of the top and the tile (run 023); shift mode met for setup at sign-off once scan_en's ring_clk paths got one shift period (commit 295e2c9) | runs 017, 018 |
-| clock insertion and skew | recorded at each level | tile: clk 228.5 ps mean, 28.7 ps skew at SS, 143.4 ps and 27.0 ps at FF; top: clk 602.8 ps mean, 157.4 ps skew at SS, 411.0 ps and 125.4 ps at FF, ring_clk 544.1 ps and 217.1 ps at SS (`scripts/clock_report.tcl`); sign-off: port skew passes, clock slew 82.4 ps against 60 ps at TT on 3 pins (open) | runs 017, 023 |
+| scan shift | 100 MHz | tile: 2 chains of 2,195 flops shift correctly (`scripts/scan_shift`); top: all 20 chains (41,295 flops) shift correctly on the final netlists of the top and the tile (run 024); shift mode met at sign-off | runs 017, 024 |
+| clock insertion and skew | recorded at each level | tile: clk 228.5 ps mean, 28.7 ps skew at SS, 143.4 ps and 27.0 ps at FF; top: clk 682.4 ps mean, 145.0 ps skew at SS, 443.4 ps and 106.7 ps at FF, ring_clk 636.9 ps and 228.3 ps at SS (`scripts/clock_report.tcl`); sign-off: port skew 24.7 ps on clk (limit 50 ps), clock slew 39.2 ps at TT (limit 60 ps) | runs 017, 024 |
 | clock uncertainty | setup 30 ps, hold 10 ps | in every mode's SDC; sign-off sdc passes at both levels | runs 017, 018 |
 | I/O budgets | raw 450 ps, RGB 500 ps, ring 5 ns | in the SDC at the mean clock arrival | CI |
 | modes | func, tiles_off, shift | an SDC each at the top, func and shift at the tile; shift leaves scan_en free | CI |
 | pixel period (peak run) | at most 60 cycles | 53 (top), 45 (tile) | both benches |
 | latency | tile 76, ports to ports 88 cycles | 64 and 71, exact in every checking run | both benches |
-| SLVT share | at most 28% of cells a level | tile 23.0%, top 13.2% of 36,318 cells | runs 017, 023, `scripts/check_vt.py` |
+| SLVT share | at most 28% of cells a level | tile 23.0%, top 15.5% of 31,264 cells | runs 017, 024, `scripts/check_vt.py` |
 | tile utilisation and aspect | 53% routed, 1.6:1 | 54.44% (open), 1.592:1 | run 017, `scripts/check_floorplan.tcl` |
 | top channels and margins | at most 12 um | 12.000 um widest | run 018, `scripts/check_channels.tcl` |
-| routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile wires on M2-M6; top routed to 0 router markers before and after its ECO, across the tiles on M7; LVS passes at both levels; DRC passes at the tile, and on the top after its ECO | runs 017, 023 |
-| static IR drop | 3% at 1.25 x workload power (0.6% tile and 1.8% top at workload) | tile: 0.337% at the workload (sign-off), 0.42% at 1.25 times it; top at the workload (sign-off, tiles counted with their own 40.71 mW): VDD 0.97%, VDD_TILE 0.48%, VSS 0.67%; at 1.25 times (`scripts/ir_scaled.tcl`): VDD 1.11%, VDD_TILE 1.72% and VSS 1.68% with the tile's own drop; maps in runs/top_ir_*.png (run 020); estimates | runs 017, 020, 023 |
-| every tile output clamped | 1,048 clamps | 1,048 of 1,048 on the routed top | run 023, `scripts/check_clamps.py` |
-| `tile_pwr_ok` to the clamps | 1.0 ns | +30.7 ps at SS, +241.0 ps at FF; recovery and removal of `rail_fall` met (+566.9 and +153.9 ps at SS) | run 023, `scripts/pwr_ok_timing.tcl` |
-| four-state runs | no control output unknown after reset; no top output unknown with tile outputs unknown | RTL runs pass; the top's final netlist with the tiles' RTL passes the reload run (151,353 cycles, no unknown output, 960 blocks in 4 rows of every tile match the model), the rail loss in mid-frame (256,214 cycles) and the commanded power-down in mid-frame (257,824 cycles), each with the registers as the interface manual gives them and a clean restart | `scripts/xstate/reload.sh` on run 023 |
-| cells | 26,000 a tile and 14,000 the top planned (estimates) | tile 38,043 placed (5,173 hold buffers); top 31,003 logic cells (7,755 hold buffers) | runs 017, 018 |
-| bench, coverage, mutants | locked bars | pass at both levels in CI; the top's routed netlist of run 020 (before its ECO) passes every gate simulation | CI at 8e580d8, run 020 |
+| routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile wires on M2-M6; top routed to 0 router markers before and after its ECO, across the tiles on M7; LVS and DRC pass at both levels | runs 017, 024 |
+| static IR drop | 3% at 1.25 x workload power (0.6% tile and 1.8% top at workload) | tile: 0.337% at the workload (sign-off), 0.42% at 1.25 times it; top at the workload (sign-off, tiles counted with their own 40.71 mW): VDD 0.96%, VDD_TILE 0.48%, VSS 0.72%; at 1.25 times (`scripts/ir_scaled.tcl`): VDD 1.10%, VDD_TILE 1.72% and VSS 1.74% with the tile's own drop; maps in runs/top_ir_*.png (run 020); estimates | runs 017, 020, 024 |
+| every tile output clamped | 1,048 clamps | 1,048 of 1,048 on the routed top | run 024, `scripts/check_clamps.py` |
+| `tile_pwr_ok` to the clamps | 1.0 ns | +95.8 ps at SS, +305.9 ps at FF; recovery and removal of `rail_fall` met (+581.0 and +134.5 ps at SS) | run 024, `scripts/pwr_ok_timing.tcl` |
+| four-state runs | no control output unknown after reset; no top output unknown with tile outputs unknown | RTL runs pass; the top's final netlist with the tiles' RTL passes the reload run (151,353 cycles, no unknown output, 960 blocks in 4 rows of every tile match the model), the rail loss in mid-frame (256,214 cycles) and the commanded power-down in mid-frame (257,824 cycles), each with the registers as the interface manual gives them and a clean restart | `scripts/xstate/reload.sh` on run 024 |
+| cells | 26,000 a tile and 14,000 the top planned (estimates) | tile 38,043 placed (5,173 hold buffers); top 31,264 placed (sign-off) | runs 017, 024 |
+| bench, coverage, mutants | locked bars | pass at both levels in CI and in the top's whole sign-off; the top's final netlist passes every gate simulation (24 runs) | CI at 8e580d8, run 024 |
 
 ## Closed and open
 
 Closed:
 - the specification (doc/spec.rst), the interface manual (doc/interface.rst),
   the integration manual (doc/integration.rst) and the review table
-  (doc/design_review.rst, findings R1 to R12, S1 to S6, V1, V2, C1 to C12)
+  (doc/design_review.rst, findings R1 to R12, S1 to S6, V1, V2, C1 to C13)
 - the bit-exact model and generated cases, and SRAM models in which a write
   replaces the word
 - the full-size RTL of the tile (LANES = 24) and the top, with UPF; RTL
@@ -115,6 +113,16 @@ Closed:
 - the four-state reload, rail-loss and power-down runs on the top's final
   netlist after its ECO (run 023), and scan shift through its 20 chains
 - DRC and LVS of the top after its ECO (run 023's whole sign-off)
+- the top: SIGNOFF PASS in run 024 (29 checks; setup +4.4 ps at SS, hold
+  +4.5 ps at FF, clock slew 39.2 ps, port skew 24.7 ps, IR 0.96% at most)
+  on the final files of its ECO stage, with its row in runs/signoff.csv;
+  on the same files the clock report, the `tile_pwr_ok` bound (C5, +95.8 ps
+  at SS), IR at 1.25 times the workload, scan shift, the SLVT share, the
+  clamps and the three four-state runs pass
+- the long clock wires (C10): buffered over 50 um in the clock stage, so
+  that no ECO round edits a clock net (C12)
+- the ECO's detailed route beside its edits (C13): the signal nets of the
+  cells beside each edit are routed again, to 0 markers in run 024
 - the tile's views against flat timing (`make abstract-check`) and the IR
   maps (`make ir-maps`), own checks each seen failing on a bad input
 - CI: `make test` starts each part as soon as its inputs are there and
@@ -125,24 +133,21 @@ Closed:
   858 s (14.3 minutes); on CI's 15 idle cores it has not been timed here
 
 Open (signoff/pending lists each item with its figure):
-- the top is not signed off. Run 023's whole sign-off leaves setup
-  -12.7 ps (7 endpoints into `u_tile_4`) and -4.3 ps (`irq`), hold -19.2 ps
-  at FF on 103 endpoints and a clock slew of 82.4 ps at TT on 3 pins open;
-  every other check passes, DRC and LVS among them
-- the long clock wires of 81 to 97 um that set the clock slew are to be
-  buffered in the clock stage (C10), since buffering them in later ECO
-  rounds broke hold and port skew, and the ECO judges every net that it
-  changes by estimate (C12)
-- the tile's views carry no derate (C9): sign-off reads setup into the
-  tiles up to 47 ps better than flat timing, whose figures are the ones to
-  hold; flat timing misses (run 023: setup -46.7 ps at SS into
-  `u_tile_4`, hold -19.2 ps at FF)
-- the top's clock report and the `tile_pwr_ok` bound (C5), which pass on
-  run 023's final top (+30.7 ps at SS), stand with the top's sign-off
+- the tile's views carry no derate (C9): with 40 ps of setup margin at the
+  tile pins in the flow, flat timing passes setup at SS (+4.4 ps) but
+  misses hold at FF by 9.7 ps (`scan_in[14]` into tile 7's scan chain), and
+  the views against flat timing (`scripts/abstract_check.tcl`) differ by up
+  to 48.0 ps of setup and 15.3 ps of hold (run 024); a hold margin at the
+  tile pins needs the top built again from its clock stage
+- thin margins at sign-off (+4.4 ps setup, +4.5 ps hold), and the
+  `irq` and `tile_pwr_req` paths from the reset synchroniser at the west
+  edge, which the ECO's estimate left at -19.9 ps (met at sign-off)
+- run 024's final ECO stage was run by hand on the routed top (its record
+  gives the commands); `make` from a clean checkout runs it as a stage,
+  which the release run is to confirm
 - the tile's routed utilisation, 54.44% against 53 +/- 0.5%, from the hold
   buffers of the 30 ps input hold budget (C8)
-- runs/signoff.csv has no row for the top
-- the hand-off views from a signed-off top; release 1.0 is not made
+- the hand-off views (`make handoff`) from run 024's signed-off top, and release 1.0 from a clean checkout, are not made
 - six mutants survive (tile 8 and 91, top 19, 90, 97 and 108 in the draw of commit 8e580d8), each
   explained in tb/README.rst
 
