@@ -130,7 +130,8 @@ Closed:
   commit f68a64b with an empty HOME, on a machine loaded with the tile's
   flow on 8 threads, `make test TEST_JOBS=3 NUM_CORES=2 TOP_CORES=2
   SIGNOFF_CORES=3 TILE_SIGNOFF_CORES=1 EARLY_TILE_CORES=1` passed whole in
-  858 s (14.3 minutes); on CI's 15 idle cores it has not been timed here
+  858 s (14.3 minutes); `.ci/run` from a clean clone of commit b7e111c with
+  an empty HOME passed in 531 s on this idle 15-core machine
 
 Open (signoff/pending lists each item with its figure):
 - the tile's views carry no derate (C9): with 40 ps of setup margin at the
