@@ -261,23 +261,37 @@ proof-rail-fall:
 
 # the project's own checks on the routed levels
 .PHONY: own-checks
-own-checks: tile-eco top-eco
-	python3 scripts/check_vt.py $(BUILD)/dmsr_tile/final.v
-	python3 scripts/check_vt.py $(BUILD)/dmsr_top/final.v
-	python3 scripts/check_clamps.py $(BUILD)/dmsr_top/final.v
-	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
-	$(MAKE) --no-print-directory -k check-channels clock-report flat-timing abstract-check pwr-ok-timing \
-		scan-shift-tile scan-shift-top check-xstate-netlist check-ir
+# Each check is a goal of its own, so that make -k goes on past a miss.
+.PHONY: check-vt-tile check-vt-top check-clamps
+own-checks: check-vt-tile check-vt-top check-clamps check-floorplan check-channels clock-report flat-timing \
+	abstract-check pwr-ok-timing scan-shift-tile scan-shift-top check-xstate-netlist check-ir
 
-# every level from a clean checkout to GDS, the sign-off command on each, then the own checks;
+check-vt-tile: tile-eco
+	python3 scripts/check_vt.py $(BUILD)/dmsr_tile/final.v
+
+check-vt-top: top-eco
+	python3 scripts/check_vt.py $(BUILD)/dmsr_top/final.v
+
+check-clamps: top-eco
+	python3 scripts/check_clamps.py $(BUILD)/dmsr_top/final.v
+
+# every level from a clean checkout to GDS, the sign-off command on each beside the own checks;
 # outside CI, since it takes hours. The tile's run comes first, because the top's check of levels
-# reads its verdict.
-.PHONY: signoff
+# reads its verdict. The own checks run one at a time beside the sign-off runs (make -j2), so that
+# the machine carries SIGNOFF_CORES and at most 4 threads more. SIGNOFF_RECORD=1 has each level's
+# verdict written into runs/signoff.csv.
+SIGNOFF_RECORD ?=
+.PHONY: signoff signoff-levels
+# The built levels are taken as they are (make -o): each level's goal writes its final files again,
+# which the sign-off runs read at the same time.
+built_levels = -o tile-eco -o tile-abstract -o top-synth -o top-floorplan -o top-eco
 signoff: tile-eco top-eco handoff
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target $(built_levels) signoff-levels own-checks
+
+signoff-levels:
 	status=0; \
-	signoff run signoff/dmsr_tile.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/dmsr_top.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run signoff/dmsr_tile.toml -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) || status=1; \
+	signoff run signoff/dmsr_top.toml -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	exit $$status
 
 ci-flow: tile-globalplace

@@ -12,9 +12,16 @@ source flow/dmsr_top/top.sdc
 # netlists (run 020, finding C9; run 023: -12.7 ps against -46.7 ps on the same path into u_tile_4).
 # The flow therefore keeps 40 ps more setup margin at the tile clock pins than the clock's 30 ps, so
 # that flat timing passes as well; sign-off's modes keep the specification's uncertainty. A pin's
-# uncertainty replaces the clock's, so hold is set again at the clock's value.
+# uncertainty replaces the clock's, so every pin below gets both setup and hold.
+# For hold the views read 10 to 15.3 ps better than flat timing, into the tiles (their scan and
+# configuration inputs) and out of them (the merge registers that capture the tile outputs): run 024
+# met hold at FF by 4.5 ps with the views and missed it flat by 9.7 ps at u_tile_7/scan_in[0], and the
+# merge registers behind tile 6 kept 2.7 ps flat. The flow therefore keeps 20 ps more hold margin than
+# the clock's 10 ps at the tile clock pins and at the clock pins of those merge registers.
 set_clock_uncertainty -setup 70 [get_pins u_tile_*/clk]
-set_clock_uncertainty -hold 10 [get_pins u_tile_*/clk]
+set_clock_uncertainty -hold 30 [get_pins u_tile_*/clk]
+set_clock_uncertainty -setup 30 [get_pins u_merge/gen_tile_block*/CLK]
+set_clock_uncertainty -hold 30 [get_pins u_merge/gen_tile_block*/CLK]
 
 # scan_en is a case-analysis constant in every sign-off mode and changes only between shift and capture,
 # which run at 100 MHz; the flow leaves it free so that chain hold gets repaired, and bounds its tree
