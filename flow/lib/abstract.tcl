@@ -26,6 +26,19 @@ if {[string match 6_* $::env(ABSTRACT_DB)]} {
 
 set corner $::env(CORNERS)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# With view_derate at 1 the view gets the block's derates back (flow/lib/view_derate.tcl), and the
+# fast view, which the top's hold repair and hold sign-off read, the early arrival of each clocked
+# output. It stays at 0 until a top has been built and signed off with such views: on run 024's top
+# with run 023's tile, scripts/abstract_check.tcl read the views against flat timing at -9.1 to +13.1 ps
+# of setup at SS (4 tile inputs over its 10 ps margin, against -0.1 to +48.0 ps with the plain views)
+# and -1.4 to +7.0 ps of hold at FF (against +0.0 to +15.3 ps).
+set view_derate 0
+if {$view_derate} {
+    source [file dirname [info script]]/view_derate.tcl
+    set moved [view_derate::apply $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib [expr {$corner eq "fast"}]]
+    puts "view_derate: [lindex $moved 0] input checks and [lindex $moved 1] output arcs moved"
+}
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 
 # supply pins in pieces
