@@ -360,15 +360,23 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
      - medium
      - The flow's constraints give the tile clock pins 70 ps of setup
        uncertainty against the clock's 30 ps (commit 1b6e07b), so that the
-       flow keeps 40 ps more at the tile inputs. Flat timing
+       flow keeps 40 ps more at the tile inputs, and since commit 52a3cea
+       30 ps of hold uncertainty against the clock's 10 ps at the tile
+       clock pins and at the merge registers behind the tiles. Flat timing
        (scripts/flat_timing.tcl) is the figure to hold, and the views
        against flat timing are checked by scripts/abstract_check.tcl.
-     - open: in run 024 flat setup passes at SS (+4.4 ps, from -46.7 ps in
-       run 023), flat hold misses at FF by 9.7 ps from ``scan_in[14]`` into
-       tile 7's scan chain, and the views read up to 48.0 ps of setup and
-       15.3 ps of hold better than flat; a hold margin at the tile pins is
-       the next fix
-     - ``make abstract-check`` on run 019's routed top; run 024
+       flow/lib/view_derate.tcl gives the views the derates back; it is
+       committed switched off (run 026).
+     - open: in run 025 flat timing passes at both corners (setup +3.4 ps
+       at SS, hold +2.6 ps at FF, from -9.7 ps in run 024); the views read
+       up to 47.5 ps of setup better than flat at SS (23 endpoints over the
+       10 ps margin), and at FF the 200 worst hold endpoints are all paths
+       of the top alone, which both models time alike, so the comparison
+       reached no tile path. With the derated views of run 026 the
+       difference on run 024's top was -9.1 to +13.1 ps of setup at SS and
+       -1.4 to +7.0 ps of hold at FF.
+     - ``make abstract-check`` on run 019's routed top; runs 024, 025 and
+       026
    * - C10
      - The top's clk tree leaves nets of up to 175 um between a last tap
        and its leaf buffers, and ring_clk leaves that reach station clock

@@ -688,6 +688,22 @@ tile inputs better than flat timing does: run 023's worst path read
 flow's constraints (flow/dmsr_top/flow.sdc) give the tile clock pins a setup
 uncertainty of 70 ps against the clock's 30 ps, so that the flow keeps
 40 ps more at the tile inputs; sign-off's mode constraints are unchanged.
+For hold the views read 10 to 15.3 ps better than flat timing on run 024's
+top, into the tiles (their scan and configuration inputs) and out of them
+(the merge registers that capture the tile outputs, because a view's
+clocked output arc holds the late arrival only). Since run 025 the flow
+therefore gives the tile clock pins and the clock pins of the merge
+registers ``u_merge/gen_tile_block*`` a hold uncertainty of 30 ps against
+the clock's 10 ps.
+
+flow/lib/view_derate.tcl can give the views the tile's derates back: each
+input check grows by the worst slack that the derates take from the pin's
+paths (inputs launched from the ideal clock edge, as the model counts them),
+and the fast view's clocked output arcs give the early arrival. It is
+switched off (``set view_derate 0`` in flow/lib/abstract.tcl) until a top
+has been built and signed off with such views; the trial of run 026 brought
+the views within 7.0 ps of flat hold at FF and within -9.1 to +13.1 ps of
+flat setup at SS (from +48.0 ps).
 
 The tree builder places its last taps where the tiles leave room, mostly
 in the middle channel, and hangs leaves far up the vertical channels on them

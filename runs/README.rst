@@ -281,3 +281,31 @@ the same results.
        first attempt, 024a)
      - top: 31,264 placed cells, 4,713.4 um2 of cells; 517 cells edited by
        the ECO
+   * - 025
+     - tile and top
+     - 52a3cea (clean checkout, ``make signoff``)
+     - release run: both levels from an empty build folder; tile the same
+       files as run 023 and SIGNOFF PASS (also with ``--release``); top with
+       20 ps more hold margin at the tile pins and merge registers; its ECO
+       route stopped with DRT-1231 and stayed at 736 markers; SIGNOFF FAIL
+       on routing alone (one short on M6 beside tile 3); flat timing passes
+       at both corners
+     - tile +8.8; top +3.4 (sign-off), +3.4 (flat)
+     - 0
+     - tile +15.4; top +2.6 (FF, sign-off), +2.6 (flat)
+     - 0
+     - top DRC (385 windows) and LVS pass; 1 short in sign-off's routing
+       check, 736 router markers after the ECO
+     - top: 34,033 placed cells, 4,915.2 um2 of cells; 8,443 hold buffers
+       in the clock stage, 837 cells edited by the ECO
+   * - 026
+     - tile views
+     - b908178
+     - trial: tile views with the tile's derates (flow/lib/view_derate.tcl,
+       committed switched off), compared with flat timing on run 024's top
+     - views against flat -9.1 to +13.1 (was -0.1 to +48.0)
+     -
+     - views against flat -1.4 to +7.0 (FF; was +0.0 to +15.3)
+     -
+     -
+     - no level built
