@@ -447,6 +447,13 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
        an edit (2,640 more nets in run 024), so that their pins get new
        access points, and a route stopped by DRT-1231 starts every net of
        the edit again (commit b95ae2a). Clock nets keep their wires.
-     - fixed in the ECO: the same edits of run 024 routed to 0 markers (5,614,
-       790, 633, 11, 6, 2, 2, 1, 1, 0)
-     - run 024
+     - open: the same edits of run 024 routed to 0 markers (5,614, 790,
+       633, 11, 6, 2, 2, 1, 1, 0) when no pin lost its access, but in run
+       025 the route stopped with DRT-1231 on ``u_station_5/u_parser``'s
+       scan input beside a new cell, started every net of the edit again
+       (7,885 markers) and stayed at 736 for 30 passes; sign-off's routing
+       check found one of them, a short on M6 between ``clamped[576]`` and
+       tile 3. Both stalls followed the DRT-1231 retry, so the retry in the
+       same session is the next suspect; a trial that routed again only
+       the 372 nets named by the markers was stopped before a result
+     - runs 024 and 025

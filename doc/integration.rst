@@ -580,7 +580,12 @@ tile's views). Run 022 recorded no such figure.
 The tile's Liberty views leave out the 5% on-chip variation (finding C9 of
 *Portumna-DMSR design review*), so the top timed with the views reads
 setup into the tiles better than flat timing with the tile netlist, by up
-to 47.9 ps on run 020's final top. Flat timing gives the figures to hold.
+to 47.9 ps on run 020's final top (47.5 ps on run 025's), and a view's
+clocked outputs carry the late arrival only, so hold out of the tiles and
+into them read up to 15.3 ps better (run 024). Flat timing gives the
+figures to hold. flow/lib/view_derate.tcl gives the views the derates and
+the early output arrival back; it is switched off until a top is built
+and signed off with such views (run 026 of the run records).
 
 Views
 -----
@@ -672,7 +677,9 @@ so a hand-off without it is incomplete.
 The tile Liberty is a timing model of the routed tile, written one corner a
 session from the flow constraints of the tile and the flow's SPEF, and holds
 no power data. The views in use were written from run 017's final tile,
-and runs 019 and 020 wrote them again with the same checksums.
+and runs 019, 020, 022, 023 and 025 wrote them again with the same
+checksums. Run 025's manifest (runs/025-handoff-manifest.csv) lists every
+file of that hand-off with its SHA-256.
 The top has no LEF and no Liberty of its own. The chip therefore times the
 engine from the two netlists and their SPEF, with the tile netlist and SPEF
 read once for each of the eight instances.
@@ -681,21 +688,28 @@ Sign-off status
 ---------------
 
 The tile is signed off. Run 017 gave SIGNOFF PASS with 29 checks on the
-final files of its ECO stage, and runs 019, 020, 022 and 023 built the tile
+final files of its ECO stage, and runs 019, 020, 022, 023 and 025 built the tile
 again and gave SIGNOFF PASS with the same figures (setup +8.8 ps at SS,
 hold +15.4 ps at FF, 40.7 mW), which runs/signoff.csv records.
 
-The top is signed off. In run 024 the top's whole sign-off ran on its final
-files and gave SIGNOFF PASS with 29 checks (setup +4.4 ps at SS, hold
-+4.5 ps at FF, clock slew 39.2 ps at TT, port skew 24.7 ps on clk, IR 0.96%
-at most at the workload, 334.88 mW), which runs/signoff.csv records. The
-four-state runs on the final netlist, scan shift, the ``tile_pwr_ok`` bound
-(+95.8 ps at SS), the clock report, IR at 1.25 times the workload (VDD_TILE
-1.72% and VSS 1.74% of 3% with the tile's own drop, estimates), the SLVT
-share and the clamp count pass on the same files. The items below are open,
-and each stands in signoff/pending with its figure. The margins at sign-off
-are a few picoseconds: a chip that times the engine flat from the netlists
-and SPEF, as the views section above describes, reads the flat figures.
+The top's last SIGNOFF PASS is run 024 (29 checks; setup +4.4 ps at SS,
+hold +4.5 ps at FF), whose ECO stage was run by hand. Run 025, the release
+run from a clean checkout of commit 52a3cea through ``make signoff``, built
+the top again with 20 ps more hold margin in the flow at the tile pins and
+at the merge registers behind the tiles; its sign-off passes every check
+but routing, which finds one short on M6 between ``clamped[576]`` and tile
+3's blockage, left by the ECO's detailed route (finding C13). The top of
+run 025 is therefore not signed off, and the hand-off views of run 025 come
+from it. On run 025's final files setup is +3.4 ps at SS and hold +2.6 ps
+at FF at sign-off and in flat timing with the eight tile netlists; the
+``tiles_off`` mode reads the same worst paths and figures as ``func``, none
+of which runs through a tile; the four-state runs on the final netlist,
+scan shift, the ``tile_pwr_ok`` bound (+50.9 ps at SS, +288.0 ps at FF),
+the clock report, the SLVT share and the clamp count pass. The items below
+are open, and each stands in signoff/pending with its figure. The margins
+at sign-off are a few picoseconds: a chip that times the engine flat from
+the netlists and SPEF, as the views section above describes, reads the
+flat figures.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -704,26 +718,29 @@ and SPEF, as the views section above describes, reads the flat figures.
      - figure
      - limit
      - run
-   * - flat timing with all eight tiles (scripts/flat_timing.tcl)
-     - hold -9.7 ps at FF from ``scan_in[14]`` into tile 7's scan chain;
-       setup +4.4 ps at SS
-     - 0 ps
-     - 024
+   * - routing of the top (sign-off's routing check)
+     - one short on M6 between ``clamped[576]`` and tile 3, at
+       (725.3, 164.2) um
+     - 0
+     - 025
    * - tile views against flat timing (scripts/abstract_check.tcl)
-     - setup at SS: views better by up to 48.0 ps, 21 of 214 endpoints
-       over the margin; hold at FF: up to 15.3 ps, 95 of 294 over
+     - setup at SS: views better by up to 47.5 ps, 23 of 213 endpoints
+       over the margin; at FF the 200 worst hold endpoints are paths of the
+       top alone, so no tile path was compared
      - 10 ps
-     - 024
+     - 025
    * - routed tile utilisation (scripts/check_floorplan.tcl)
      - 54.44%
      - 53 +/- 0.5%
-     - 017
+     - 017, 025
 
 These were not checked in full:
 
 - DRC of the top passed on the 385 of 1,924 windows that sign-off drew
-  (run 024, after its ECO), and that of the tile on 38 of 187 (run 017).
+  (run 025, after its ECO), and that of the tile on 38 of 187 (run 017).
 - The direct path of ``tile_pwr_ok`` to the clamps is timed by
   ``scripts/pwr_ok_timing.tcl`` and by no sign-off mode (see Rail loss).
 - Sign-off does not judge the UPF or which supply a cell is on.
-- No run record covers ``make handoff``.
+- The tile views carry no derate (finding C9); a chip that times the
+  engine by them reads setup into the tiles up to 47.5 ps better than the
+  layout at SS (run 025).

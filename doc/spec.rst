@@ -1624,7 +1624,12 @@ and the routed top of run 014 31,146 logic cells with 8,246 hold buffers.
 The eight tiles and the top together hold 335,347 placed logic cells
 (8 x 38,043 + 31,003), against the plan's estimate of 222,000.
 The growth comes from the 30 ps input hold budget of the tile (see
-Clocks), which the hold buffers of the clock-tree stage meet.
+Clocks), which the hold buffers of the clock-tree stage meet. In run 025,
+with 20 ps more hold margin in the flow at the tile pins and the merge
+registers behind the tiles, the top's clock stage put in 8,443 hold
+buffers (run 024: 5,988), its ECO edited 837 cells, and sign-off counted
+34,033 placed cells at the top (run 024: 31,264); the eight tiles and the
+top then hold 338,377 placed cells (8 x 38,043 + 34,033).
 
 Post-route ECO
 --------------
@@ -1997,3 +2002,13 @@ in the run record.
      - Setup failed by 186.2 ps at SS in run 014 on the path from
        ``u_station_7/u_loader/write_dropped`` to ``write_dropped_any``, one
        register that collected all eight stations across the die.
+
+Release
+-------
+
+Release 1.0 is to be the commit whose ``make signoff`` from a clean
+checkout gives SIGNOFF PASS at both levels. The release run 025 (commit
+52a3cea, build folder empty, pinned thread counts) gave SIGNOFF PASS at the
+tile and SIGNOFF FAIL at the top on one routing short left by the top's
+ECO route (finding C13 of *Portumna-DMSR design review*), so no commit is
+release 1.0 yet. runs/025-release-run.rst gives its verdicts and figures.

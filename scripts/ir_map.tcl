@@ -1,5 +1,7 @@
+# the value as given: expr would read a run name such as 025 as an octal number (run 025's maps said 21)
 proc setting {name default} {
-    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
 }
 
 proc fail {reason} {
