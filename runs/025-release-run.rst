@@ -107,7 +107,7 @@ other. Every other check of the top passes:
   hold +2.6 ps at FF (``u_merge/gen_tile_block[0].word[56]`` to
   ``u_merge/gen_chain[0].gen_stage.word[56]``), +15.1 ps at SS;
 - the ``tiles_off`` mode reads the same worst paths and figures as ``func``
-  at every corner (setup +3.4 ps at SS, +166.5 ps at FF; hold +15.1 ps at
+  at every corner (setup figure +3.4 ps at SS, +128.8 ps at FF; hold +15.1 ps at
   SS, +2.6 ps at FF): none of them runs through a tile or a clamp, and the
   mode holds ``tile_pwr_ok`` at 0, so the clamp path itself is timed only
   by scripts/pwr_ok_timing.tcl (below); the shift mode reads setup
@@ -127,6 +127,10 @@ hold +15.4 ps at FF, 40.71 mW, 38,043 placed cells). ``signoff run
 signoff/dmsr_tile.toml --release -j 3`` on the same tile files, started by
 hand beside the top's flow, gave ``SIGNOFF PASS dmsr_tile: 29 passed``
 with the release bars.
+
+With the row ``dmsr_top:routing:rules/Short/M6`` in signoff/pending,
+``signoff run signoff/dmsr_top.toml --only routing -j 8`` on the same files
+reads ``open: routing`` (SIGNOFF PARTIAL), so the row names the miss.
 
 ``--record`` wrote both levels' rows into runs/signoff.csv; the top's row
 now holds this run's figures (cell area, wire length and slacks moved with

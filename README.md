@@ -52,8 +52,8 @@ its figure and cause.
 Figures below come from run 025 (commit 52a3cea) unless a row names
 another run; runs/README.rst gives each run's commits. Runs 015 to 018 were
 made on an earlier history of this repository. Commits after 52a3cea
-change records, documents, signoff/pending and the switched-off view
-generator only (the views' stage runs again and writes the same views).
+change records, documents, signoff/pending, the switched-off view
+generator and the title of the IR maps (scripts/ir_map.tcl) only (the views' stage runs again and writes the same views).
 Figures that rest on the kit's typical-only SRAM Liberty or on the tile's
 views are estimates.
 
