@@ -143,8 +143,9 @@ Closed:
   commit f68a64b with an empty HOME, on a machine loaded with the tile's
   flow on 8 threads, `make test TEST_JOBS=3 NUM_CORES=2 TOP_CORES=2
   SIGNOFF_CORES=3 TILE_SIGNOFF_CORES=1 EARLY_TILE_CORES=1` passed whole in
-  858 s (14.3 minutes); `.ci/run` from a clean clone of commit d199ecf with
-  an empty HOME passed in 579 s on this machine after the release run
+  858 s (14.3 minutes); `.ci/run` from a clean clone with an empty HOME
+  passed in 579 s at commit d199ecf and in 519 s at commit f0da7ec, on this
+  machine after the release run
 
 Open (signoff/pending lists each item with its figure):
 - the top is not signed off in the release run 025: sign-off's routing
