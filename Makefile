@@ -19,18 +19,24 @@ stage = tclsh flow/lib/stage.tcl $(1) $(2)
 
 # The post-route repair is the last stage of a level. It runs as the flow variant eco, which starts
 # from the routed database of the base variant and ends with the flow's own report and GDS steps, and
-# its results are the level's final files.
+# its results are the level's final files. Its detailed route runs in sessions of its own, one a
+# round, for at most ECO_ROUTE_ROUNDS rounds (flow/lib/eco_route.sh).
+ECO_ROUTE_ROUNDS := 4
+eco_route_files = flow/lib/eco_route.tcl flow/lib/eco_route.sh
+eco_route = flow/lib/eco_route.sh $(call results,$(1),$(2)) $(ECO_ROUTE_ROUNDS) $(call orfs,$(1),$(2)) run
 eco = $(call stage,$(1),eco) $(call results,$(1),eco)/6_final.gds -after final -section finishing \
-	flow/$(1)/eco.tcl flow/lib/eco.tcl flow/$(1)/flow.sdc $(2) \
+	flow/$(1)/eco.tcl flow/lib/eco.tcl $(eco_route_files) flow/$(1)/flow.sdc $(2) \
 	-- sh -c "rm -rf $(call results,$(1),eco) && \
 	$(call orfs,$(1),eco) run RUN_SCRIPT=$(PROJECT)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(call results,$(1)) && \
+	$(call eco_route,$(1),eco) && \
 	$(call orfs,$(1),eco) do-6_report do-gds"
 # The top repairs again on the routed result of each round (flow/dmsr_top/eco_routed.tcl), as the flow
 # variants eco2 and eco3; the third argument names the variant, the fourth the round before it.
 eco_routed = $(call stage,$(1),$(3)) $(call results,$(1),$(3))/6_final.gds -after $(4) -section finishing \
-	flow/$(1)/eco_routed.tcl flow/lib/eco.tcl flow/$(1)/flow.sdc $(2) \
+	flow/$(1)/eco_routed.tcl flow/lib/eco.tcl $(eco_route_files) flow/$(1)/flow.sdc $(2) \
 	-- sh -c "rm -rf $(call results,$(1),$(3)) && \
 	$(call orfs,$(1),$(3)) run RUN_SCRIPT=$(PROJECT)/flow/$(1)/eco_routed.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(call results,$(1),$(4)) && \
+	$(call eco_route,$(1),$(3)) && \
 	$(call orfs,$(1),$(3)) do-6_report do-gds"
 # The final database, netlist and SPEF are written once more with every net named apart from the
 # buffer that drives it (flow/lib/names.tcl); the GDS and the SDC are copied. The second argument

@@ -194,46 +194,15 @@ puts "eco: [llength $rerouted] nets to route again ($reroute)"
 # trial with 1,441 changed cells on the tile stopped with GRT-0116 otherwise.
 global_route -end_incremental -allow_congestion
 
-# detailed routing as the flow runs it
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
-append_env_var route_arguments dbProcessNode -db_process_node 1
-append_env_var route_arguments OR_SEED -or_seed 1
-append_env_var route_arguments OR_K -or_k 1
-append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# A pin next to a new cell can lose its last access point while its net keeps the old wires (DRT-1231).
-# Those nets lose their wires too, and the router runs again.
-for {set round 1} {[llength $rerouted]} {incr round} {
-    if {![catch {tee -variable messages [list detailed_route {*}$route_arguments]} failure]} break
-    set stranded {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $messages] {
-        set iterm [$block findITerm $pin]
-        set bterm [$block findBTerm $pin]
-        set net [expr {$iterm ne "NULL" ? [$iterm getNet] : $bterm ne "NULL" ? [$bterm getNet] : "NULL"}]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            lappend stranded [$net getName]
-        }
-    }
-    if {$round == 3 || ![llength $stranded]} { error "eco: detailed routing failed: $failure" }
-    puts "eco: round $round left [llength $stranded] pins without access, their nets route again: $stranded"
-    # the stopped pass may have written part of its wiring, so every net of the edit starts again too
-    foreach net $rerouted {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-}
-if {[design_is_routed] == 0} { error "eco: nets left unrouted" }
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The detailed route runs in sessions of its own (flow/lib/eco_route.tcl, driven by
+# flow/lib/eco_route.sh), each from the database written here. In run 025 the route stopped with
+# DRT-1231, and the router, called again in the same session, did not read the design again (the log
+# has no "Reading design" before its second pin access): that retry stalled at 736 markers, as run
+# 024's had at 570, while the same edits of run 024 routed to 0 markers in a session that no DRT-1231
+# had stopped.
+set channel [open $::env(RESULTS_DIR)/6_0_eco_rerouted.txt w]
+foreach net $rerouted { puts $channel [$net getName] }
+close $channel
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
+write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
