@@ -447,13 +447,19 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
        an edit (2,640 more nets in run 024), so that their pins get new
        access points, and a route stopped by DRT-1231 starts every net of
        the edit again (commit b95ae2a). Clock nets keep their wires.
-     - open: the same edits of run 024 routed to 0 markers (5,614, 790,
-       633, 11, 6, 2, 2, 1, 1, 0) when no pin lost its access, but in run
-       025 the route stopped with DRT-1231 on ``u_station_5/u_parser``'s
-       scan input beside a new cell, started every net of the edit again
-       (7,885 markers) and stayed at 736 for 30 passes; sign-off's routing
-       check found one of them, a short on M6 between ``clamped[576]`` and
-       tile 3. Both stalls followed the DRT-1231 retry, so the retry in the
-       same session is the next suspect; a trial that routed again only
-       the 372 nets named by the markers was stopped before a result
-     - runs 024 and 025
+     - fixed in the ECO (commit 96f92ba): the same edits of run 024 routed
+       to 0 markers (5,614, 790, 633, 11, 6, 2, 2, 1, 1, 0) when no pin lost
+       its access, but in run 025 the route stopped with DRT-1231 on
+       ``u_station_5/u_parser``'s scan input beside a new cell, started every
+       net of the edit again in the same session (7,885 markers) and stayed
+       at 736 for 30 passes; sign-off's routing check found one of them, a
+       short on M6 between ``clamped[576]`` and tile 3. The retry in the same
+       session did not read the design again (no "Reading design" in its
+       log). The ECO's detailed route now runs in sessions of its own
+       (flow/lib/eco_route.tcl): a session that DRT-1231 stops names the
+       stranded nets and fails, and the next one reads the database from
+       before the route and routes them with the edit. On run 025's routed
+       top (run 028) the first session stopped on the same pin, and the
+       second routed to 0 markers (7,150, 822, 645, 15, 0); sign-off's
+       routing check passed on the result
+     - runs 024, 025 and 028; the release run 027

@@ -1705,13 +1705,20 @@ The stage runs these steps:
    routed wires around 3,094 new or resized cells held the router at 727
    markers for 60 passes, while a route of every net takes as long as the
    flow's own route (run 019: 7,221 s).
-4. Detailed routing runs with the flow's settings and keeps every net that
-   still has its wires. A pin next to a new cell can lose its last access
-   point while its net keeps the old wires (DRT-1231). Such nets lose their
-   wires, every net of the edit starts again with them, and the route runs
-   again, in at most 3 rounds, after which the stage fails. In run 024,
-   before the neighbours were routed again, a second route after DRT-1231
-   with only the stranded net's wires removed stayed at 570 markers.
+4. The database is written as it stands (6_0_eco_grt.odb), and detailed
+   routing runs with the flow's settings in sessions of its own
+   (flow/lib/eco_route.tcl, driven by flow/lib/eco_route.sh), each reading
+   that database, and keeps every net that still has its wires. A pin next
+   to a new cell can lose its last access point while its net keeps the old
+   wires, and the router stops with DRT-1231. The session then names the
+   nets of such pins and fails, and the next session routes them afresh with
+   the edit, for at most ``ECO_ROUTE_ROUNDS`` = 4 sessions, after which the
+   stage fails. Up to run 025 the route ran again in the same session: the
+   router then did not read the design again (its log shows no "Reading
+   design" before the second pin access), and both such retries stalled, at
+   570 markers in run 024 and at 736 in run 025, while the same edits of run
+   024 routed to 0 markers in a session that DRT-1231 had not stopped
+   (finding C13).
 5. The antennas are checked, and fill and the supply connections are put
    back.
 6. The flow's own final report and GDS steps run on the result.

@@ -309,3 +309,16 @@ the same results.
      -
      -
      - no level built
+   * - 028
+     - top ECO
+     - 96f92ba
+     - trial: run 025's ECO again on its routed top, the detailed route in
+       sessions of its own; the first session stopped with DRT-1231 as in
+       run 025, the second routed to 0 markers
+     - +3.4 (sign-off, in part)
+     -
+     - +2.6 (FF)
+     - 0
+     - sign-off's routing check passes (routing, slack, electrical and
+       clocks run; DRC and the rest not run)
+     - 837 cells edited, as in run 025
