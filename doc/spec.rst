@@ -1934,12 +1934,18 @@ final files of both levels:
 - the top timed with the tile's Liberty views, as sign-off times it,
   against the same flat timing (scripts/abstract_check.tcl, ``make
   abstract-check``), setup at SS and hold at FF, each model in a session
-  of its own. The 200 worst endpoints of each model are matched by name. A
-  tile input is an endpoint of the view, and its check there is compared
-  with the worst flat path through that pin. The check fails where the two
-  slacks part by more than the hold uncertainty, and where an endpoint is
-  timed by one model alone. The self-test shows it failing on a view whose
-  hold values are 40 ps low, on an empty comparison and on a missing view
+  of its own. The 200 worst endpoints of each model are matched by name,
+  and so are the 200 worst of each model that lie at a tile input or whose
+  worst path starts in a tile, since the worst endpoints of the whole top
+  can all be paths of the top alone (run 025 at FF). A tile input is an
+  endpoint of the view, and its check there is compared with the worst
+  flat path through that pin. The check fails where the two slacks part by
+  more than the hold uncertainty, where an endpoint is timed by one model
+  alone, and where no endpoint at or behind a tile was compared. The
+  self-test shows it failing on a view whose hold values are 40 ps low, on
+  a view whose clocked output is 40 ps late while the top's own ports hold
+  the worst endpoints (which the check as run in run 025 passed), on an
+  empty comparison and on a missing view
 - the direct path of ``tile_pwr_ok`` on the final top with its SPEF at SS
   and FF (scripts/pwr_ok_timing.tcl, ``make pwr-ok-timing``). With
   ``tile_pwr_ok`` free and the scan pins at 0, the path to every one of the

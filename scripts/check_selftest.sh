@@ -171,6 +171,18 @@ awk '/timing_type : hold_rising/ { hold = 2 }
     { print }' "$log/flat/dmsr_tile_fast.lib" > "$log/abstract/dmsr_tile_fast.lib"
 expect abstract-doctored fail '^abstract_check fast: FAIL \(hold, 18 endpoints, .*the largest at u_tile_[0-7]/d\)' \
     $abstract ABSTRACT_VIEW=$log/abstract/dmsr_tile_fast.lib $check
+# With the top's own ports tightened, the worst hold endpoints of the whole top are paths of the top
+# alone; a view whose clocked output is 40 ps late must still fail, at a register behind a tile.
+expect abstract-top-first pass '^abstract_check fast: PASS \(hold, 4 endpoints, 2 of them at a tile input or behind a tile' \
+    $abstract FLAT_SDC=$cases/abstract/top_first.sdc ABSTRACT_PATHS=2 ABSTRACT_VIEW=$log/flat/dmsr_tile_fast.lib $check
+awk '/timing_type : rising_edge/ { edge = 1 } /timing_type : / && !/rising_edge/ { edge = 0 }
+    /cell_rise\(|cell_fall\(/ { delay = 1 } /transition\(/ { delay = 0 }
+    edge && delay && /values\(/ { line = $0; out = ""
+        while (match(line, /[0-9][0-9.]*/)) { out = out substr(line, 1, RSTART - 1) sprintf("%.5f", substr(line, RSTART, RLENGTH) + 40); line = substr(line, RSTART + RLENGTH) }
+        $0 = out line }
+    { print }' "$log/flat/dmsr_tile_fast.lib" > "$log/abstract/late_output_fast.lib"
+expect abstract-late-output fail '^abstract_check fast: FAIL \(hold, 6 endpoints, 4 of them .*the largest at capture_[0-7]/D\)' \
+    $abstract FLAT_SDC=$cases/abstract/top_first.sdc ABSTRACT_PATHS=2 ABSTRACT_VIEW=$log/abstract/late_output_fast.lib $check
 expect abstract-empty fail '^abstract_check fast: FAIL \(1 failed: no endpoint compared\)' \
     $abstract ABSTRACT_VIEW=$log/flat/dmsr_tile_fast.lib ABSTRACT_PATHS=0 $check
 expect abstract-missing fail '^abstract_check fast: FAIL \(1 failed: the view session failed .*cannot read .*absent\.lib' \

@@ -104,7 +104,7 @@ Closed:
   views, the hand-off and the own scripts read (C3)
 - `make handoff`, with the SDC of every mode and a manifest
 - own scripts, each seen failing on a bad input (scripts/check_selftest.sh,
-  72 cases), and the rail-fall proof
+  74 cases), and the rail-fall proof
 - the four-state runs of a rail loss and of a commanded power-down in
   mid-frame (`scripts/xstate/reload.sh --scenario`), on the synthesised top
 - the top's static IR drop at the workload (C4): with the abstract's straps
