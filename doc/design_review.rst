@@ -367,16 +367,16 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
        against flat timing are checked by scripts/abstract_check.tcl.
        flow/lib/view_derate.tcl gives the views the derates back; it is
        committed switched off (run 026).
-     - open: in run 025 flat timing passes at both corners (setup +3.4 ps
-       at SS, hold +2.6 ps at FF, from -9.7 ps in run 024); the views read
-       up to 47.5 ps of setup better than flat at SS (23 endpoints over the
-       10 ps margin), and at FF the 200 worst hold endpoints are all paths
-       of the top alone, which both models time alike, so the comparison
-       reached no tile path. With the derated views of run 026 the
-       difference on run 024's top was -9.1 to +13.1 ps of setup at SS and
-       -1.4 to +7.0 ps of hold at FF.
-     - ``make abstract-check`` on run 019's routed top; runs 024, 025 and
-       026
+     - open: in run 027 (release) flat timing passes at both corners
+       (setup +3.4 ps at SS, hold +2.6 ps at FF, from -9.7 ps in run 024).
+       scripts/abstract_check.tcl, which since commit 68f1bbd also compares
+       the endpoints at and behind the tiles, reads the views better than
+       flat by up to 52.8 ps of setup at SS and 17.1 ps of hold at FF (201
+       and 202 endpoints over its 10 ps margin); in run 025 its FF
+       comparison had reached only paths of the top alone. With run 026's
+       derated views the difference on the same top is -9.3 to +15.0 ps at
+       SS (8 over) and -3.7 to +7.1 ps at FF (run 028).
+     - ``make abstract-check`` on run 019's routed top; runs 024 to 028
    * - C10
      - The top's clk tree leaves nets of up to 175 um between a last tap
        and its leaf buffers, and ring_clk leaves that reach station clock

@@ -678,7 +678,7 @@ The tile Liberty is a timing model of the routed tile, written one corner a
 session from the flow constraints of the tile and the flow's SPEF, and holds
 no power data. The views in use were written from run 017's final tile,
 and runs 019, 020, 022, 023 and 025 wrote them again with the same
-checksums. Run 025's manifest (runs/025-handoff-manifest.csv) lists every
+checksums. Run 027's manifest (runs/027-handoff-manifest.csv) lists every
 file of that hand-off with its SHA-256.
 The top has no LEF and no Liberty of its own. The chip therefore times the
 engine from the two netlists and their SPEF, with the tile netlist and SPEF
@@ -687,29 +687,23 @@ read once for each of the eight instances.
 Sign-off status
 ---------------
 
-The tile is signed off. Run 017 gave SIGNOFF PASS with 29 checks on the
-final files of its ECO stage, and runs 019, 020, 022, 023 and 025 built the tile
-again and gave SIGNOFF PASS with the same figures (setup +8.8 ps at SS,
-hold +15.4 ps at FF, 40.7 mW), which runs/signoff.csv records.
-
-The top's last SIGNOFF PASS is run 024 (29 checks; setup +4.4 ps at SS,
-hold +4.5 ps at FF), whose ECO stage was run by hand. Run 025, the release
-run from a clean checkout of commit 52a3cea through ``make signoff``, built
-the top again with 20 ps more hold margin in the flow at the tile pins and
-at the merge registers behind the tiles; its sign-off passes every check
-but routing, which finds one short on M6 between ``clamped[576]`` and tile
-3's blockage, left by the ECO's detailed route (finding C13). The top of
-run 025 is therefore not signed off, and the hand-off views of run 025 come
-from it. On run 025's final files setup is +3.4 ps at SS and hold +2.6 ps
-at FF at sign-off and in flat timing with the eight tile netlists; the
-``tiles_off`` mode reads the same worst paths and figures as ``func``, none
-of which runs through a tile; the four-state runs on the final netlist,
-scan shift, the ``tile_pwr_ok`` bound (+50.9 ps at SS, +288.0 ps at FF),
-the clock report, the SLVT share and the clamp count pass. The items below
-are open, and each stands in signoff/pending with its figure. The margins
-at sign-off are a few picoseconds: a chip that times the engine flat from
-the netlists and SPEF, as the views section above describes, reads the
-flat figures.
+Both levels are signed off in release 1.0 (commit 68f1bbd). The release
+run 027, ``make signoff`` from a clean checkout, gave SIGNOFF PASS at the
+tile (28 checks) and at the top (29 checks, ``levels`` applied on the same
+run's tile), and the hand-off views of run 027 (manifest in
+runs/027-handoff-manifest.csv) come from those files. The tile's files are
+the same as in runs 017 to 025, with setup +8.8 ps at SS, hold +15.4 ps at
+FF and 40.7 mW. On the top's final files setup is +3.4 ps at SS and hold
++2.6 ps at FF at sign-off and in flat timing with the eight tile netlists;
+the ``tiles_off`` mode reads the same worst paths and figures as ``func``
+(run 025's sign-off, on the same top up to its ECO route), none of which
+runs through a tile; the four-state runs on the final netlist, scan shift,
+the ``tile_pwr_ok`` bound (+50.9 ps at SS, +288.0 ps at FF), the clock
+report, the SLVT share and the clamp count pass. The items below are open,
+and each stands in signoff/pending with its figure. The margins at
+sign-off are a few picoseconds: a chip that times the engine flat from the
+netlists and SPEF, as the views section above describes, reads the flat
+figures.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -718,29 +712,24 @@ flat figures.
      - figure
      - limit
      - run
-   * - routing of the top (sign-off's routing check)
-     - one short on M6 between ``clamped[576]`` and tile 3, at
-       (725.3, 164.2) um
-     - 0
-     - 025
    * - tile views against flat timing (scripts/abstract_check.tcl)
-     - setup at SS: views better by up to 47.5 ps, 23 of 213 endpoints
-       over the margin; at FF the 200 worst hold endpoints are paths of the
-       top alone, so no tile path was compared
+     - views better than flat by up to 52.8 ps of setup at SS (201 of 391
+       endpoints over the margin) and 17.1 ps of hold at FF (202 of 407),
+       against which the flow keeps 40 ps and 20 ps at the tile pins
      - 10 ps
-     - 025
+     - 027
    * - routed tile utilisation (scripts/check_floorplan.tcl)
      - 54.44%
      - 53 +/- 0.5%
-     - 017, 025
+     - 017, 027
 
 These were not checked in full:
 
 - DRC of the top passed on the 385 of 1,924 windows that sign-off drew
-  (run 025, after its ECO), and that of the tile on 38 of 187 (run 017).
+  (run 027, after its ECO), and that of the tile on 38 of 187 (run 017).
 - The direct path of ``tile_pwr_ok`` to the clamps is timed by
   ``scripts/pwr_ok_timing.tcl`` and by no sign-off mode (see Rail loss).
 - Sign-off does not judge the UPF or which supply a cell is on.
 - The tile views carry no derate (finding C9); a chip that times the
-  engine by them reads setup into the tiles up to 47.5 ps better than the
-  layout at SS (run 025).
+  engine by them reads setup into the tiles up to 52.8 ps better than the
+  layout at SS and hold up to 17.1 ps better at FF (run 027).

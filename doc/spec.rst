@@ -2019,9 +2019,15 @@ in the run record.
 Release
 -------
 
-Release 1.0 is to be the commit whose ``make signoff`` from a clean
-checkout gives SIGNOFF PASS at both levels. The release run 025 (commit
-52a3cea, build folder empty, pinned thread counts) gave SIGNOFF PASS at the
-tile and SIGNOFF FAIL at the top on one routing short left by the top's
-ECO route (finding C13 of *Portumna-DMSR design review*), so no commit is
-release 1.0 yet. runs/025-release-run.rst gives its verdicts and figures.
+Release 1.0 is commit 68f1bbd. Its ``make signoff`` from a clean checkout
+(run 027: build folder empty, pinned thread counts) gave SIGNOFF PASS at
+the tile and at the top, with ``levels`` applied at the top on the same
+run's tile. The run started from commit 96f92ba, and commits 39e8d5e and
+68f1bbd, which change records, documents, signoff/pending and the own check
+scripts/abstract_check.tcl only, were pulled into its checkout before its
+hand-off, sign-off and own checks. Two own checks fail and stand in
+signoff/pending: the tile's routed utilisation (54.44%) and the tile's
+views against flat timing (finding C9 of *Portumna-DMSR design review*).
+runs/027-release-run.rst gives the verdicts and figures. The earlier
+release run 025 (commit 52a3cea) failed at the top on one routing short
+left by the ECO's route (finding C13).

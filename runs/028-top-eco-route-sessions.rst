@@ -69,3 +69,29 @@ short, under which nothing fails now; the row was taken out of
 signoff/pending. Setup (+3.4 ps at SS) and hold (+2.6 ps at FF) are run
 025's. DRC, LVS, IR, power, gate simulation and the other checks were not
 run on this result; the release run 027 runs them on the same flow.
+
+Tile views against flat timing on this top
+------------------------------------------
+
+scripts/abstract_check.tcl of commit 68f1bbd, which also compares the
+worst endpoints at a tile input or behind a tile, was run on this result
+with run 025's tile (the same files as runs 017 to 023), on 3 threads a
+session beside run 027:
+
+- with the tile's views as built (no derate)::
+
+     abstract_check fast: FAIL (hold, 407 endpoints, 207 of them at a tile input or behind a tile, view minus flat +0.0 to +17.1 ps, margin 10.0 ps, 202 over, the largest at u_tile_3/s_raw_tlast)
+     abstract_check slow: FAIL (setup, 391 endpoints, 201 of them at a tile input or behind a tile, view minus flat -0.0 to +52.8 ps, margin 10.0 ps, 201 over, the largest at u_tile_3/rst_n)
+
+  The merge registers behind the tiles read hold about 14.8 ps better in
+  the views than flat, inside the 20 ps that the flow adds there (commit
+  52a3cea); flat timing on the same files passes (run 025's figures).
+
+- with run 026's derated views (flow/lib/view_derate.tcl on the same
+  tile)::
+
+     abstract_check fast: PASS (hold, 411 endpoints, 211 of them at a tile input or behind a tile, view minus flat -3.7 to +7.1 ps, margin 10.0 ps, estimate: the SRAM views are typical only)
+     abstract_check slow: FAIL (setup, 379 endpoints, 202 of them at a tile input or behind a tile, view minus flat -9.3 to +15.0 ps, margin 10.0 ps, 8 over, the largest at u_tile_3/cfg_valid)
+
+  The eight over the margin are the tiles' ``cfg_valid``, ``cfg_addr[11]``
+  and ``rst_n`` inputs, as in run 026 (finding C9).

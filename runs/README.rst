@@ -309,6 +309,21 @@ the same results.
      -
      -
      - no level built
+   * - 027
+     - tile and top
+     - 68f1bbd (clean checkout of 96f92ba, records pulled in before sign-off; ``make signoff``)
+     - release run: both levels from an empty build folder; tile the same
+       files as run 017; top's ECO route stopped with DRT-1231 in its first
+       session and routed to 0 markers in its second; SIGNOFF PASS at both
+       levels; own checks pass but the tile's utilisation and the views
+       against flat timing
+     - tile +8.8; top +3.4 (sign-off), +3.4 (flat)
+     - 0
+     - tile +15.4; top +2.6 (FF, sign-off), +2.6 (flat)
+     - 0
+     - both levels: DRC (top 385 windows), LVS and routing pass
+     - top: 34,033 placed cells, 4,915.2 um2 of cells; 837 cells edited by
+       the ECO
    * - 028
      - top ECO
      - 96f92ba

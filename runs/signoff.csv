@@ -24,11 +24,11 @@ dmsr_top,core_area_um2,184684
 dmsr_top,die_area_um2,185766
 dmsr_top,excepted_endpoints,16341
 dmsr_top,exceptions,16
-dmsr_top,hold_slack_ns,0.002554
+dmsr_top,hold_slack_ns,0.002553
 dmsr_top,max_delays_ns,11
 dmsr_top,period_ns,1
 dmsr_top,power_mw,334.897
 dmsr_top,setup_slack_ns,0.003369
 dmsr_top,synth_cells,18864
 dmsr_top,timed_endpoints,45821
-dmsr_top,wire_length_um,445166
+dmsr_top,wire_length_um,445168

@@ -13,72 +13,68 @@ configuration ring and sequences the tiles' switched rail.
 The routed tile of run 017: the raw line buffer over weight macro W0 on the
 west edge, W1 over W2, the feature buffer, and the block register along the
 east edge (made with scripts/layout_png.tcl, as `make pictures` does, from
-its final database). runs/top_routed.png shows the routed top of run 025
+its final database). runs/top_routed.png shows the routed top of run 027
 after its ECO, eight tiles in two rows of four.
 
 ## Status
 
-Run 025 is the release run: `make signoff RUN=025 SIGNOFF_RECORD=1` from a
-clean checkout of commit 52a3cea with an empty build folder, at the
-Makefile's pinned thread counts (tile stages 8, top stages 12, sign-off 8).
-It gave:
+**Release 1.0 is commit 68f1bbd.** Run 027 is the release run:
+`make signoff RUN=027 SIGNOFF_RECORD=1` from a clean clone with an empty
+build folder, at the Makefile's pinned thread counts (tile stages 8, top
+stages 12, sign-off 8). It started from commit 96f92ba; commits 39e8d5e and
+68f1bbd, which change records, documents, signoff/pending and the own check
+scripts/abstract_check.tcl only, were pulled into its checkout before its
+hand-off, sign-off and own checks, so every file that the run read is that
+of 68f1bbd (runs/027-release-run.rst). It gave:
 
     SIGNOFF PASS dmsr_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL dmsr_top (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS dmsr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The tile is **signed off**: run 025 built it again with the same files as
-runs 017 to 023 (same SHA-256 sums), and its sign-off passed, also with
-the release bars (`--release`).
+Both levels are **signed off**, the top with `levels` applied on this
+run's tile. The tile's files are the same as in runs 017 to 025 (same
+SHA-256 sums). The top's ECO route, which in run 025 stalled at 736 markers
+after a DRT-1231 stop and left one short, now runs in sessions of its own
+(finding C13): its first session stopped with DRT-1231 on the same pin,
+and its second routed to 0 markers.
 
-The top is **not signed off** in run 025. Every check passes but routing,
-which finds one short on M6 between the wire of `clamped[576]` and tile 3's
-blockage, east of tile 3. The top's ECO route stopped with DRT-1231 in its
-third pass, started every net of the edit again and stayed at 736 router
-markers (finding C13 of the design review); sign-off's routing check finds
-only this one of them. The top's last SIGNOFF PASS is run 024 (at commits
-1b6e07b to a0afd66, its ECO stage run by hand). Release 1.0 is therefore
-not marked.
+Two own checks still fail, each in signoff/pending with its figure and
+cause: the tile's routed utilisation (54.44% against 53 +/- 0.5%, C8), and
+the tile's views against flat timing (C9): the views read setup up to
+52.8 ps better than flat at SS and hold up to 17.1 ps better at FF
+(`scripts/abstract_check.tcl`, which since commit 68f1bbd also compares the
+endpoints at and behind the tiles). The flow keeps 40 ps of setup and 20 ps
+of hold margin at the tile pins for this, and flat timing with all eight
+tile netlists passes at both corners (setup +3.4 ps at SS, hold +2.6 ps at
+FF). Sign-off margins are thin (+3.4 ps setup, +2.6 ps hold).
 
-Run 025 added 20 ps of hold margin in the flow at the tile clock pins and
-the merge registers behind the tiles, and flat timing with all eight tile
-netlists now passes at both corners (setup +3.4 ps at SS, hold +2.6 ps at
-FF; run 024: hold -9.7 ps). The tile views still carry no derate (finding
-C9), so the views read setup up to 47.5 ps better than flat timing at SS.
-flow/lib/view_derate.tcl, committed switched off after commit 52a3cea,
-gives the views the derates back; its trial (run 026) brought that
-difference to -9.1 to +13.1 ps. Every miss stands in signoff/pending with
-its figure and cause.
-
-Figures below come from run 025 (commit 52a3cea) unless a row names
+Figures below come from run 027 (commit 68f1bbd) unless a row names
 another run; runs/README.rst gives each run's commits. Runs 015 to 018 were
-made on an earlier history of this repository. Commits after 52a3cea
-change records, documents, signoff/pending, the switched-off view
-generator and the title of the IR maps (scripts/ir_map.tcl) only (the views' stage runs again and writes the same views).
-Figures that rest on the kit's typical-only SRAM Liberty or on the tile's
-views are estimates.
+made on an earlier history of this repository. Commits after 68f1bbd
+change records and documents only. Figures that rest on the kit's
+typical-only SRAM Liberty or on the tile's views are estimates.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile signed off: setup +8.8 ps; top: setup +3.4 ps (sign-off, run 025; top not signed off, see Status); flat with the eight tiles' netlists +3.4 ps (`scripts/flat_timing.tcl`) | runs 017, 025 |
-| hold at FF | 0 | tile signed off: +15.4 ps; top: +2.6 ps (sign-off); flat +2.6 ps (`scripts/flat_timing.tcl`; run 024: -9.7 ps) | runs 017, 025 |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile signed off: setup +8.8 ps; top signed off: setup +3.4 ps; flat with the eight tiles' netlists +3.4 ps (`scripts/flat_timing.tcl`) | runs 017, 027 |
+| hold at FF | 0 | tile signed off: +15.4 ps; top signed off: +2.6 ps; flat +2.6 ps (`scripts/flat_timing.tcl`; run 024: -9.7 ps) | runs 017, 027 |
 | ring clock, asynchronous | 100 MHz | constrained in every mode; crossings pass on the routed top | run 018 |
-| scan shift | 100 MHz | tile: 2 chains of 2,195 flops shift correctly (`scripts/scan_shift`); top: all 20 chains (41,295 flops) shift correctly on the final netlists of the top and the tile; shift mode met at sign-off (setup +465.7 ps at SS) | runs 025 |
-| clock insertion and skew | recorded at each level | tile: clk 228.5 ps mean, 28.7 ps skew at SS, 143.4 ps and 27.0 ps at FF; top: clk 682.5 ps mean, 133.0 ps skew at SS, 443.5 ps and 97.1 ps at FF, ring_clk 638.8 ps and 234.3 ps at SS (`scripts/clock_report.tcl`); sign-off: port skew 25.2 ps on clk (limit 50 ps), 118.8 ps on ring_clk (limit 500 ps), clock slew 39.2 ps at TT (limit 60 ps) | run 025 |
+| scan shift | 100 MHz | tile: 2 chains of 2,195 flops shift correctly (`scripts/scan_shift`); top: all 20 chains (41,295 flops) shift correctly on the final netlists of the top and the tile; shift mode met at sign-off (setup +465.7 ps at SS) | run 027 |
+| clock insertion and skew | recorded at each level | tile: clk 228.5 ps mean, 28.7 ps skew at SS, 143.4 ps and 27.0 ps at FF; top: clk 682.5 ps mean, 133.0 ps skew at SS, 443.5 ps and 97.1 ps at FF, ring_clk 638.8 ps and 234.3 ps at SS (`scripts/clock_report.tcl`); sign-off: port skew 25.2 ps on clk (limit 50 ps), 118.8 ps on ring_clk (limit 500 ps), clock slew 39.2 ps at TT (limit 60 ps) | runs 025, 027 |
 | clock uncertainty | setup 30 ps, hold 10 ps | in every mode's SDC; sign-off sdc passes at both levels | runs 017, 018 |
 | I/O budgets | raw 450 ps, RGB 500 ps, ring 5 ns | in the SDC at the mean clock arrival | CI |
 | modes | func, tiles_off, shift | an SDC each at the top, func and shift at the tile; shift leaves scan_en free | CI |
 | pixel period (peak run) | at most 60 cycles | 53 (top), 45 (tile) | both benches |
 | latency | tile 76, ports to ports 88 cycles | 64 and 71, exact in every checking run | both benches |
-| SLVT share | at most 28% of cells a level | tile 23.0% of 38,043, top 14.3% of 34,033 cells | run 025, `scripts/check_vt.py` |
-| tile utilisation and aspect | 53% routed, 1.6:1 | 54.44% (open), 1.592:1 | runs 017, 025, `scripts/check_floorplan.tcl` |
-| top channels and margins | at most 12 um | 12.000 um widest | run 025, `scripts/check_channels.tcl` |
-| routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile wires on M2-M6; top routed to 0 router markers before its ECO and 736 after it, across the tiles on M7; sign-off's routing check finds one short on M6 beside tile 3 (open); LVS and DRC pass at both levels | run 025 |
-| static IR drop | 3% at 1.25 x workload power (0.6% tile and 1.8% top at workload) | tile: 0.337% at the workload (sign-off), 0.42% at 1.25 times it; top at the workload (sign-off, tiles counted with their own 40.71 mW): VDD 0.98%, VDD_TILE 0.48%, VSS 0.72%; at 1.25 times (`scripts/ir_scaled.tcl`): VDD 1.12%, VDD_TILE 1.72% and VSS 1.75% with the tile's own drop (0.42% and 0.40%); maps in runs/top_ir_*.png (run 025, at 1.25 times the workload); estimates | runs 017, 025 |
-| every tile output clamped | 1,048 clamps | 1,048 of 1,048 on the routed top | run 025, `scripts/check_clamps.py` |
-| `tile_pwr_ok` to the clamps | 1.0 ns | +50.9 ps at SS, +288.0 ps at FF; recovery and removal of `rail_fall` met (+570.3 and +143.6 ps at SS) | run 025, `scripts/pwr_ok_timing.tcl` |
-| four-state runs | no control output unknown after reset; no top output unknown with tile outputs unknown | RTL runs pass; the top's final netlist with the tiles' RTL passes the reload run (151,353 cycles, no unknown output, 960 blocks in 4 rows of every tile match the model), the rail loss in mid-frame (256,214 cycles) and the commanded power-down in mid-frame (257,824 cycles), each with the registers as the interface manual gives them and a clean restart | `scripts/xstate/reload.sh` on run 025 |
-| cells | 26,000 a tile and 14,000 the top planned (estimates) | tile 38,043 placed (5,173 hold buffers); top 34,033 placed (sign-off; 8,443 hold buffers from the clock stage) | runs 017, 025 |
-| bench, coverage, mutants | locked bars | pass at both levels in CI and in both levels' whole sign-off; the top's final netlist passes every gate simulation (24 runs) | CI at d199ecf, run 025 |
+| SLVT share | at most 28% of cells a level | tile 23.0% of 38,043, top 14.3% of 34,033 cells | run 027, `scripts/check_vt.py` |
+| tile utilisation and aspect | 53% routed, 1.6:1 | 54.44% (open), 1.592:1 | runs 017, 027, `scripts/check_floorplan.tcl` |
+| top channels and margins | at most 12 um | 12.000 um widest | run 027, `scripts/check_channels.tcl` |
+| routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile wires on M2-M6; top routed to 0 router markers before and after its ECO, across the tiles on M7; sign-off's routing check, LVS and DRC pass at both levels | run 027 |
+| static IR drop | 3% at 1.25 x workload power (0.6% tile and 1.8% top at workload) | tile: 0.337% at the workload (sign-off), 0.42% at 1.25 times it; top at the workload (sign-off, tiles counted with their own 40.71 mW): VDD 0.98%, VDD_TILE 0.48%, VSS 0.72%; at 1.25 times (`scripts/ir_scaled.tcl`): VDD 1.12%, VDD_TILE 1.72% and VSS 1.75% with the tile's own drop (0.42% and 0.40%); maps in runs/top_ir_*.png (run 027, at 1.25 times the workload); estimates | runs 017, 027 |
+| every tile output clamped | 1,048 clamps | 1,048 of 1,048 on the routed top | run 027, `scripts/check_clamps.py` |
+| `tile_pwr_ok` to the clamps | 1.0 ns | +50.9 ps at SS, +288.0 ps at FF; recovery and removal of `rail_fall` met (+570.3 and +143.6 ps at SS) | run 027, `scripts/pwr_ok_timing.tcl` |
+| four-state runs | no control output unknown after reset; no top output unknown with tile outputs unknown | RTL runs pass; the top's final netlist with the tiles' RTL passes the reload run (151,353 cycles, no unknown output, 960 blocks in 4 rows of every tile match the model), the rail loss in mid-frame (256,214 cycles) and the commanded power-down in mid-frame (257,824 cycles), each with the registers as the interface manual gives them and a clean restart | `scripts/xstate/reload.sh` on run 027 |
+| cells | 26,000 a tile and 14,000 the top planned (estimates) | tile 38,043 placed (5,173 hold buffers); top 34,033 placed (sign-off; 8,443 hold buffers from the clock stage) | runs 017, 027 |
+| bench, coverage, mutants | locked bars | pass at both levels in CI and in both levels' whole sign-off; the top's final netlist passes every gate simulation (24 runs) | CI at 39e8d5e, run 027 |
 
 ## Closed and open
 
@@ -126,13 +122,15 @@ Closed:
   on the same files the clock report, the `tile_pwr_ok` bound (C5, +95.8 ps
   at SS), IR at 1.25 times the workload, scan shift, the SLVT share, the
   clamps and the three four-state runs pass
-- the release run from a clean checkout through `make signoff` (run 025):
-  every stage, the ECO included, runs from make; the tile gives SIGNOFF PASS
-  (also with `--release`), and the top passes every check but routing
-- flat timing with all eight tile netlists at both corners (C9, run 025:
+- the release run from a clean checkout through `make signoff` (run 027,
+  release 1.0 at commit 68f1bbd): SIGNOFF PASS at both levels, with
+  `levels` applied at the top; every stage, the ECO included, runs from make
+- the top's ECO route after a DRT-1231 stop (C13): in sessions of its own,
+  routed to 0 markers in runs 028 and 027
+- flat timing with all eight tile netlists at both corners (C9, run 027:
   setup +3.4 ps at SS, hold +2.6 ps at FF), with 20 ps more hold margin in
   the flow at the tile pins and the merge registers behind the tiles
-- the four-state reload, rail-loss and power-down runs on run 025's final
+- the four-state reload, rail-loss and power-down runs on run 027's final
   top netlist, run from make (`make check-xstate-final`)
 - the long clock wires (C10): buffered over 50 um in the clock stage, so
   that no ECO round edits a clock net (C12)
@@ -144,30 +142,23 @@ Closed:
   flow on 8 threads, `make test TEST_JOBS=3 NUM_CORES=2 TOP_CORES=2
   SIGNOFF_CORES=3 TILE_SIGNOFF_CORES=1 EARLY_TILE_CORES=1` passed whole in
   858 s (14.3 minutes); `.ci/run` from a clean clone with an empty HOME
-  passed in 579 s at commit d199ecf and in 519 s at commit f0da7ec, on this
-  machine after the release run
+  passed in 579 s at commit d199ecf, in 519 s at commit f0da7ec, and in
+  585 s at commit 39e8d5e at low priority beside the release run 027
 
 Open (signoff/pending lists each item with its figure):
-- the top is not signed off in the release run 025: sign-off's routing
-  check finds one short on M6 between `clamped[576]` and tile 3's blockage,
-  left by the ECO's detailed route, which stopped with DRT-1231 in its third
-  pass, routed every net of the edit again and stayed at 736 markers
-  (finding C13; run 024's first attempt stalled the same way at 570)
-- the tile's views carry no derate (C9): with the flow's 40 ps of setup
-  and 20 ps of hold margin at the tile pins, flat timing passes, but the
-  views read setup up to 47.5 ps better than flat at SS
-  (`scripts/abstract_check.tcl`, 23 endpoints over its 10 ps margin), and
-  at FF the check's 200 worst hold endpoints are paths of the top alone;
-  flow/lib/view_derate.tcl is committed switched off, and its trial on run
-  024's top (run 026) left -9.1 to +13.1 ps at SS
+- the tile's views against flat timing (C9): the views carry no derate and
+  read setup up to 52.8 ps better than flat at SS (201 endpoints over the
+  10 ps margin of `scripts/abstract_check.tcl`) and hold up to 17.1 ps
+  better at FF (202 over), run 027; the flow's 40 ps of setup and 20 ps of
+  hold margin at the tile pins cover it, and flat timing passes.
+  flow/lib/view_derate.tcl, committed switched off, brought the difference
+  on the same top to -3.7 to +7.1 ps at FF (pass) and -9.3 to +15.0 ps at
+  SS (8 over, the tiles' `cfg_valid`, `cfg_addr[11]` and `rst_n`; run 028)
 - thin margins at sign-off (+3.4 ps setup at SS, +2.6 ps hold at FF), and
   the `irq` and `tile_pwr_req` paths from the reset synchroniser at the
   west edge, which the ECO's estimate left at -24.2 ps (met at sign-off)
 - the tile's routed utilisation, 54.44% against 53 +/- 0.5%, from the hold
   buffers of the 30 ps input hold budget (C8)
-- release 1.0 is not marked, since the release run's top is not signed off;
-  the hand-off views of run 025 (`make handoff`, manifest in
-  runs/025-handoff-manifest.csv) come from that top
 - six mutants survive (tile 8 and 91, top 19, 90, 97 and 108 in the draw of commit 8e580d8), each
   explained in tb/README.rst
 
