@@ -143,7 +143,8 @@ Closed:
   SIGNOFF_CORES=3 TILE_SIGNOFF_CORES=1 EARLY_TILE_CORES=1` passed whole in
   858 s (14.3 minutes); `.ci/run` from a clean clone with an empty HOME
   passed in 579 s at commit d199ecf, in 519 s at commit f0da7ec, and in
-  585 s at commit 39e8d5e at low priority beside the release run 027
+  585 s at commit 39e8d5e at low priority beside the release run 027, and
+  in 438 s at commit b4128b2
 
 Open (signoff/pending lists each item with its figure):
 - the tile's views against flat timing (C9): the views carry no derate and
