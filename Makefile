@@ -108,7 +108,7 @@ tile_view_folder = $(call results,dmsr_tile,views_$(1))
 
 tile-abstract: tile-$(TILE_VIEW_STAGE)
 	$(call stage,dmsr_tile,abstract) $(TILE_VIEW_RESULTS)/dmsr_tile_fast.lib -after $(TILE_VIEW_STAGE) -section finishing \
-		flow/lib/abstract.tcl flow/lib/view_derate.tcl flow/dmsr_tile/{flow,tile}.sdc \
+		flow/lib/abstract.tcl flow/lib/view_derate.tcl flow/lib/view_tables.tcl flow/dmsr_tile/{flow,tile}.sdc \
 		-- $(MAKE) --no-print-directory -j3 --output-sync=target TILE_VIEW_STAGE=$(TILE_VIEW_STAGE) tile-views
 	mkdir -p $(BUILD)/dmsr_tile/abstract
 	cp $(TILE_VIEW_RESULTS)/dmsr_tile.lef $(TILE_VIEW_RESULTS)/dmsr_tile_{slow,typical,fast}.lib $(BUILD)/dmsr_tile/abstract/
@@ -366,7 +366,7 @@ TILE_PORT_VIEWS := $(call results,dmsr_tile,floorplan_views)
 
 tile-abstract-floorplan: tile-floorplan
 	$(call stage,dmsr_tile,abstract_floorplan) $(TILE_PORT_VIEWS)/dmsr_tile_fast.lib -after floorplan -section finishing \
-		flow/lib/abstract.tcl flow/lib/view_derate.tcl flow/dmsr_tile/{flow,tile}.sdc \
+		flow/lib/abstract.tcl flow/lib/view_derate.tcl flow/lib/view_tables.tcl flow/dmsr_tile/{flow,tile}.sdc \
 		-- sh -c "rm -rf $(TILE_PORT_VIEWS) && mkdir -p $(TILE_PORT_VIEWS) && cp $(TILE)/2_floorplan.odb $(TILE_PORT_VIEWS)/ && \
 		$(foreach corner,slow typical fast,$(call orfs,dmsr_tile,floorplan_views) run \
 		RUN_SCRIPT=$(PROJECT)/flow/lib/abstract.tcl ABSTRACT_DB=2_floorplan.odb CORNERS=$(corner) \

@@ -344,11 +344,18 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
        tile's clock tree (run 013: 1,872), and the routed utilisation of run
        017 is 54.44% against the floorplan check's 53 +/- 0.5%.
      - low
-     - none yet; the die's area is a locked goal, so the budget has to shrink
-       once flat timing shows how far the top's tree leaves the tile pins
-       from the top's registers
-     - open
-     - scripts/check_floorplan.tcl on run 017
+     - The budget was not the cause: with it at 10 ps the clock stage still
+       inserted 5,007 hold buffers (run 030). Of run 027's 4,597 hold
+       buffers in the routed tile, 3,262 lead into scan SI pins, whose hold
+       slack at FF peaks at 25 to 30 ps with one buffer each: the flow's
+       hold margin of 20 ps (``HOLD_SLACK_MARGIN``, raised from 10 in
+       run 015) buffered chain hops that met hold by about 15 ps. The
+       margin is 10 ps again and the 30 ps input budget stays
+       (flow/dmsr_tile/config.mk).
+     - fixed in the flow: the clock stage inserts 2,127 hold buffers and the
+       routed tile holds 53.13% (run 031); the tile's sign-off on that
+       margin is run 031's
+     - scripts/check_floorplan.tcl on runs 017, 030 and 031
    * - C9
      - The tile's Liberty views carry no derate, because
        ``write_timing_model`` leaves the 5% on-chip variation out, so the
@@ -358,25 +365,36 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
        timing at every tile input, and 11.5 to 15.2 ps of hold better on
        the merge registers behind tile 1.
      - medium
-     - The flow's constraints give the tile clock pins 70 ps of setup
-       uncertainty against the clock's 30 ps (commit 1b6e07b), so that the
-       flow keeps 40 ps more at the tile inputs, and since commit 52a3cea
-       30 ps of hold uncertainty against the clock's 10 ps at the tile
+     - Up to run 028 the flow's constraints gave the tile clock pins 70 ps
+       of setup uncertainty against the clock's 30 ps (commit 1b6e07b), so
+       that the flow kept 40 ps more at the tile inputs, and from commit
+       52a3cea 30 ps of hold uncertainty against the clock's 10 ps at the tile
        clock pins and at the merge registers behind the tiles. Flat timing
        (scripts/flat_timing.tcl) is the figure to hold, and the views
        against flat timing are checked by scripts/abstract_check.tcl.
-       flow/lib/view_derate.tcl gives the views the derates back; it is
-       committed switched off (run 026).
-     - open: in run 027 (release) flat timing passes at both corners
-       (setup +3.4 ps at SS, hold +2.6 ps at FF, from -9.7 ps in run 024).
-       scripts/abstract_check.tcl, which since commit 68f1bbd also compares
-       the endpoints at and behind the tiles, reads the views better than
-       flat by up to 52.8 ps of setup at SS and 17.1 ps of hold at FF (201
-       and 202 endpoints over its 10 ps margin); in run 025 its FF
-       comparison had reached only paths of the top alone. With run 026's
-       derated views the difference on the same top is -9.3 to +15.0 ps at
-       SS (8 over) and -3.7 to +7.1 ps at FF (run 028).
-     - ``make abstract-check`` on run 019's routed top; runs 024 to 028
+       Since run 029 the views carry the derates (flow/lib/view_derate.tcl),
+       are written with no driving cell on any input, and give each input
+       check, clocked output and the clock's insertion as tables over the
+       clock and input slews, joined from 20 models written at clock slews
+       of 5 to 120 ps and input slews of 5 to 160 ps
+       (flow/lib/view_tables.tcl); the flow's extra margin is 10 ps of
+       setup and of hold at the tile clock pins and stays 20 ps of hold at
+       the merge registers.
+     - open: on run 027's routed top scripts/abstract_check.tcl reads the
+       new views against flat timing at -0.0 to +4.9 ps of setup at SS
+       (pass) and -2.3 to +10.6 ps of hold at FF (fail, 11 merge registers
+       behind tiles 2, 5 and 6 over the 10 ps margin by up to 0.6 ps; run
+       029). Read on one path, the view loads the top's clock driver with
+       the tile's whole clock pin capacitance (12.8 fF, 3.2 ps more driver
+       delay than flat) and its clocked output arc comes 5.4 ps later than
+       the tile's path in flat timing, which includes the 8.8 ps wire from
+       the tile's clock pin to its first buffer. The derates alone (run 028)
+       had left -9.3 to +15.0 ps at SS, largest on the inputs with the
+       slowest edges at the top (cfg_valid, cfg_addr[11], rst_n, up to
+       92 ps of slew at SS), and one input slew with the clock's ideal edge
+       -6.1 to +7.1 ps, two errors of opposite sign that cancelled on this
+       top and not on the test case of scripts/check_selftest.sh.
+     - ``make abstract-check`` on run 019's routed top; runs 024 to 029
    * - C10
      - The top's clk tree leaves nets of up to 175 um between a last tap
        and its leaf buffers, and ring_clk leaves that reach station clock

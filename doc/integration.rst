@@ -577,15 +577,21 @@ put the tiles' registers +0.2 to +24.7 ps from the mean of the top's
 ``clk`` registers at SS and -7.9 to +2.0 ps at FF (estimates from the
 tile's views). Run 022 recorded no such figure.
 
-The tile's Liberty views leave out the 5% on-chip variation (finding C9 of
-*Portumna-DMSR design review*), so the top timed with the views reads
-setup into the tiles better than flat timing with the tile netlist, by up
-to 47.9 ps on run 020's final top (47.5 ps on run 025's), and a view's
-clocked outputs carry the late arrival only, so hold out of the tiles and
-into them read up to 15.3 ps better (run 024). Flat timing gives the
-figures to hold. flow/lib/view_derate.tcl gives the views the derates and
-the early output arrival back; it is switched off until a top is built
-and signed off with such views (run 026 of the run records).
+The tile's Liberty views carry the tile's 5% on-chip variation, the fast
+view gives each clocked output its early arrival, and each input check,
+clocked output and the clock's insertion are tables over the clock pin's
+transition from 5 to 120 ps and the input's from 5 to 160 ps (finding C9
+of *Portumna-DMSR design review*; specification, section Clocks). A top
+that gives a slower edge reads the tables by extrapolation. On run 027's
+routed top the views read setup at SS -0.0 to +4.9 ps and hold at FF -2.3
+to +10.6 ps against flat timing with the tile netlists (run 029), where the
+views without derates and tables had read up to 52.8 ps of setup and
+17.1 ps of hold better than flat. The hold difference is largest at the
+registers that capture the tile outputs, because the view puts the tile's
+clock pin load on the top's clock driver as one capacitance; a top that
+uses the views keeps 20 ps of hold margin there beyond the clock's. Flat
+timing (scripts/flat_timing.tcl) gives the figures to hold, and
+scripts/abstract_check.tcl compares the views against it.
 
 Views
 -----

@@ -681,29 +681,50 @@ edges. Run 023's clock nets of 81 to 97 um had left 82.4 ps of slew at
 register clock pins at TT against sign-off's 60 ps; run 024's sign-off read
 39.2 ps at most.
 
-The tile's timing views carry no derate (``write_timing_model`` leaves the
-5% on-chip variation out), so the top timed with them reads setup at the
-tile inputs better than flat timing does: run 023's worst path read
--12.7 ps at sign-off and -46.7 ps flat (finding C9). Since run 024 the
-flow's constraints (flow/dmsr_top/flow.sdc) give the tile clock pins a setup
-uncertainty of 70 ps against the clock's 30 ps, so that the flow keeps
-40 ps more at the tile inputs; sign-off's mode constraints are unchanged.
-For hold the views read 10 to 15.3 ps better than flat timing on run 024's
-top, into the tiles (their scan and configuration inputs) and out of them
-(the merge registers that capture the tile outputs, because a view's
-clocked output arc holds the late arrival only). Since run 025 the flow
-therefore gives the tile clock pins and the clock pins of the merge
-registers ``u_merge/gen_tile_block*`` a hold uncertainty of 30 ps against
-the clock's 10 ps.
+The tile's timing views are written by flow/lib/abstract.tcl from the
+tile's final database and SPEF, one corner a session (finding C9 of
+*Portumna-DMSR design review*). ``write_timing_model`` alone leaves out the
+tile's 5% on-chip variation, takes the whole model at the slews of the
+session that writes it (each input check one number, each clocked output a
+table over the load only, the clock's insertion one number), and counts a
+driving cell on the clock port into every arc. Timed with such views, run
+027's routed top read setup into the tiles up to 52.8 ps better at SS than
+flat timing with the tile netlists, and hold out of them up to 17.1 ps
+better at FF. The session therefore:
 
-flow/lib/view_derate.tcl can give the views the tile's derates back: each
-input check grows by the worst slack that the derates take from the pin's
-paths (inputs launched from the ideal clock edge, as the model counts them),
-and the fast view's clocked output arcs give the early arrival. It is
-switched off (``set view_derate 0`` in flow/lib/abstract.tcl) until a top
-has been built and signed off with such views; the trial of run 026 brought
-the views within 7.0 ps of flat hold at FF and within -9.1 to +13.1 ps of
-flat setup at SS (from +48.0 ps).
+* drives no input, and writes the model once for each pair of a clock
+  slew of 5, 30, 60 and 120 ps and a data input slew of 5, 20, 40, 80 and
+  160 ps (``set_input_transition``), which span the 20 to 55 ps at the tile
+  clock pins and the 10 to 110 ps at the tile inputs that run 027's top
+  gives at SS;
+* gives each model the tile's derates back (flow/lib/view_derate.tcl): each
+  input check grows by the worst slack that the derates take from the pin's
+  paths, and in the fast view each clocked output arc gives the early
+  arrival;
+* joins the 20 models into one view (flow/lib/view_tables.tcl) as a cell
+  library gives it: setup and hold checks as tables over the constrained
+  pin's and the clock pin's transition, clocked output arcs over the clock
+  pin's transition and the load, the combinational arcs (``rst_n`` to
+  ``cfg_ready``) over the input transition and the load, and the clock's
+  insertion over the clock pin's transition. A value that follows one slew
+  must be the same at every value of the other, and every other line of the
+  models must agree, or the session stops.
+
+On run 027's routed top these views read setup at SS -0.0 to +4.9 ps and
+hold at FF -2.3 to +10.6 ps against flat timing (run 029, the worst
+endpoints that scripts/abstract_check.tcl compares). The largest hold
+differences are at the merge registers that capture the tile outputs: the
+view loads the top's clock driver with the tile's whole clock pin
+capacitance and adds the wire inside the tile from the pin to its first
+buffer, which on the path read in run 029 put the tile's clocked output
+about 10 ps later than flat timing does. The flow's constraints
+(flow/dmsr_top/flow.sdc) keep 10 ps more margin at the tile clock pins
+than the clock's 30 ps of setup and 10 ps of hold, and 20 ps more hold
+margin at the clock pins of the merge registers ``u_merge/gen_tile_block*``.
+Before the views had the derates and the slew tables, the flow kept 40 ps
+more setup margin (runs 024 to 028) and 20 ps more hold margin (runs 025 to
+028) at the tile clock pins. Sign-off's mode constraints keep the
+specification's uncertainty.
 
 The tree builder places its last taps where the tiles leave room, mostly
 in the middle channel, and hangs leaves far up the vertical channels on them
@@ -799,6 +820,9 @@ at 100 MHz, and its tree spans the whole die.
 The tile's ports have these budgets outside the tile, counted from the mean
 clock arrival of the tree, with every input driven by BUFx4_ASAP7_75t_R and
 every output loaded with 4 fF. The rest of each cycle belongs to the top.
+The tile's flow and its sign-off use that drive; its timing views are
+written without it and give each input check as a table over the input and
+clock slews (see the tile's timing views above).
 Every input except ``clk``, ``scan_en`` and ``scan_mode`` may change 30 ps
 before the mean clock arrival (commit 295e2c9), so the tile keeps its own
 hold margin at every input and does not rely on the top's tree being exact.
@@ -1683,8 +1707,10 @@ hold +10.0 ps at its estimate and sign-off read +4.5 ps at FF on the final files
 round reads the routed parasitics of every net that it leaves alone, so
 5 ps of hold margin serve it; it is not part of the default flow. Removing a
 buffer on the routed top stopped the repair with GRT-0703 (run 020), so the
-top's repair removes none. The hold margin of 20 ps in the tile's earlier
-stages stands in for wires that are not yet routed. The top needs more hold
+top's repair removes none. The hold margin of 10 ps in the tile's clock
+stage stands in for wires that are not yet routed (20 ps in runs 015 to
+027, whose hold buffers on the scan chains held the tile at 54.44%
+utilisation; finding C8). The top needs more hold
 buffers on its shift and input-stage paths than the default limit allows
 (run 012).
 

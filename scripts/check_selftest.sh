@@ -187,6 +187,14 @@ expect abstract-empty fail '^abstract_check fast: FAIL \(1 failed: no endpoint c
     $abstract ABSTRACT_VIEW=$log/flat/dmsr_tile_fast.lib ABSTRACT_PATHS=0 $check
 expect abstract-missing fail '^abstract_check fast: FAIL \(1 failed: the view session failed .*cannot read .*absent\.lib' \
     $abstract ABSTRACT_VIEW=$log/abstract/absent.lib $check
+# the view as the flow writes it: input checks as tables over the input slew, joined from one model a
+# slew; a model whose clocked output differs from the others must stop the join
+expect abstract-tables pass '^view_tables: 4 check tables, 4 clocked arc tables, 0 combinational arc tables and 4 insertion tables over 20 models' \
+    env VIEW_DIR=$log/flat $openroad $cases/abstract/tables.tcl
+expect abstract-tables-good pass '^abstract_check fast: PASS \(hold, 18 endpoints' \
+    $abstract ABSTRACT_VIEW=$log/flat/dmsr_tile_fast_tables.lib $check
+expect abstract-tables-clocked fail 'view_tables: .*_tables\.lib\.5\.20 differs at line [0-9]+ in a rising_edge arc, which follows the clock slew only' \
+    env VIEW_DIR=$log/flat VIEW_DOCTOR=1 $openroad $cases/abstract/tables.tcl
 
 # clock report
 mkdir -p "$log/clocks"

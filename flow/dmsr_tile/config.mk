@@ -52,7 +52,13 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/detail_place.tcl
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to a margin of 10 ps. A margin of 20 ps (runs 015 to 027) left run 027's routed tile
+# with 4,597 hold buffers, 3,262 of them on scan paths into SI pins, whose hold slack at FF then peaked
+# at 25 to 30 ps with one buffer each, and the tile at 54.44% utilisation against 53 +/- 0.5%
+# (finding C8). With 10 ps the clock stage inserted 2,127 hold buffers and the routed tile held 53.13%
+# (run 031). The tile's input hold budget (tile.sdc) is not the cause: with it at 10 ps instead of
+# 30 ps the clock stage still inserted 5,007 against 5,173 (run 030).
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 

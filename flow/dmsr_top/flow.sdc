@@ -7,19 +7,19 @@ set_case_analysis 0 [get_ports scan_mode]
 
 source flow/dmsr_top/top.sdc
 
-# The tile's timing views leave out the derates that the top applies to its own cells, so the top
-# timed with them reads setup at the tile inputs up to 47.9 ps better than flat timing with the tile
-# netlists (run 020, finding C9; run 023: -12.7 ps against -46.7 ps on the same path into u_tile_4).
-# The flow therefore keeps 40 ps more setup margin at the tile clock pins than the clock's 30 ps, so
-# that flat timing passes as well; sign-off's modes keep the specification's uncertainty. A pin's
-# uncertainty replaces the clock's, so every pin below gets both setup and hold.
-# For hold the views read 10 to 15.3 ps better than flat timing, into the tiles (their scan and
-# configuration inputs) and out of them (the merge registers that capture the tile outputs): run 024
-# met hold at FF by 4.5 ps with the views and missed it flat by 9.7 ps at u_tile_7/scan_in[0], and the
-# merge registers behind tile 6 kept 2.7 ps flat. The flow therefore keeps 20 ps more hold margin than
-# the clock's 10 ps at the tile clock pins and at the clock pins of those merge registers.
-set_clock_uncertainty -setup 70 [get_pins u_tile_*/clk]
-set_clock_uncertainty -hold 30 [get_pins u_tile_*/clk]
+# The tile's timing views carry the tile's derates and give each input check, clocked output and the
+# clock's insertion as tables over the clock and input slews (flow/lib/abstract.tcl, finding C9). On
+# run 027's routed top they read setup at SS within -0.0 to +4.9 ps of flat timing with the tile
+# netlists (run 029), where the plain views had read up to 52.8 ps better (run 027). The flow therefore
+# keeps 10 ps more margin at the tile clock pins than the clock's 30 ps of setup and 10 ps of hold.
+# Hold out of the tiles still reads up to 10.6 ps better with the views at FF, at the merge registers
+# that capture the tile outputs: the view puts the tile's clock pin load on the top's driver as one
+# capacitance, and the wire inside the tile from the clock pin to its first buffer (8.8 ps) comes on
+# top of it. The clock pins of those registers therefore keep 20 ps more hold margin than the clock's.
+# Sign-off's modes keep the specification's uncertainty. A pin's uncertainty replaces the clock's, so
+# every pin below gets both setup and hold.
+set_clock_uncertainty -setup 40 [get_pins u_tile_*/clk]
+set_clock_uncertainty -hold 20 [get_pins u_tile_*/clk]
 set_clock_uncertainty -setup 30 [get_pins u_merge/gen_tile_block*/CLK]
 set_clock_uncertainty -hold 30 [get_pins u_merge/gen_tile_block*/CLK]
 

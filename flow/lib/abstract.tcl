@@ -2,43 +2,53 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_DB)
 
-# write_timing_model counts a driving cell on the clock port into every arc of the model, so this
-# session drives every input but the clocks
-rename set_driving_cell set_driving_cell_on_all
-proc set_driving_cell {args} {
-    set ports [lmap port [lindex $args end] { expr {[get_full_name $port] in {clk ring_clk} ? [continue] : $port} }]
-    set_driving_cell_on_all {*}[lrange $args 0 end-1] $ports
-}
+# write_timing_model counts a driving cell on the clock port into every arc of the model, and one on a
+# data input fixes the input slew at which the input's checks are taken. The session therefore drives
+# no input and gives the clock and the data inputs each slew of view_tables in turn.
+proc set_driving_cell {args} {}
 
 # a routed block is timed with its tree and extracted wires, a placed one with estimates; the port
 # budgets count from the mean clock arrival, so the wires come before the constraints
 # extract_parasitics alone leaves the timer without wires, so the SPEF that the flow extracted from
 # the same database is read instead
-if {[string match 6_* $::env(ABSTRACT_DB)]} {
+set routed [string match 6_* $::env(ABSTRACT_DB)]
+if {$routed} {
     read_spef $::env(RESULTS_DIR)/[file rootname $::env(ABSTRACT_DB)].spef
     set ::clock_tree_built 1
-    read_sdc $::env(FLOW_SDC)
 } else {
-    read_sdc $::env(FLOW_SDC)
     source $::env(LAYER_PARASITICS_FILE)
     estimate_parasitics -placement
 }
 
+# The view gets the block's derates back (flow/lib/view_derate.tcl), and the fast view, which the
+# top's hold repair and hold sign-off read, the early arrival of each clocked output. On run 027's
+# routed top, scripts/abstract_check.tcl read the plain views against flat timing at -0.0 to +52.8 ps
+# of setup at SS and +0.0 to +17.1 ps of hold at FF, and these views, with the tables of
+# flow/lib/view_tables.tcl, at -0.0 to +4.9 ps and -2.3 to +10.6 ps (run 029).
+source [file dirname [info script]]/view_derate.tcl
+source [file dirname [info script]]/view_tables.tcl
 set corner $::env(CORNERS)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-
-# With view_derate at 1 the view gets the block's derates back (flow/lib/view_derate.tcl), and the
-# fast view, which the top's hold repair and hold sign-off read, the early arrival of each clocked
-# output. It stays at 0 until a top has been built and signed off with such views: on run 024's top
-# with run 023's tile, scripts/abstract_check.tcl read the views against flat timing at -9.1 to +13.1 ps
-# of setup at SS (4 tile inputs over its 10 ps margin, against -0.1 to +48.0 ps with the plain views)
-# and -1.4 to +7.0 ps of hold at FF (against +0.0 to +15.3 ps).
-set view_derate 0
-if {$view_derate} {
-    source [file dirname [info script]]/view_derate.tcl
-    set moved [view_derate::apply $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib [expr {$corner eq "fast"}]]
-    puts "view_derate: [lindex $moved 0] input checks and [lindex $moved 1] output arcs moved"
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set written {}
+foreach clock_slew $view_tables::clock_points {
+    foreach data_slew $view_tables::data_points {
+        # view_derate leaves the derates at 1 and the input delays at 0, so each model reads the
+        # constraints again
+        read_sdc $::env(FLOW_SDC)
+        set clock_inputs [lmap port [all_inputs] { expr {[sta::is_clock_src [sta::get_port_pin $port]] ? $port : [continue]} }]
+        set data_inputs [lmap port [all_inputs] { expr {[sta::is_clock_src [sta::get_port_pin $port]] ? [continue] : $port} }]
+        set_input_transition $clock_slew $clock_inputs
+        set_input_transition $data_slew $data_inputs
+        set path $view.$clock_slew.$data_slew
+        write_timing_model -library_name $::env(DESIGN_NAME)_$corner $path
+        set moved [view_derate::apply $path [expr {$corner eq "fast"}]]
+        puts "view_derate at $clock_slew ps of clock slew and $data_slew ps of input slew: [lindex $moved 0] input checks and [lindex $moved 1] output arcs moved"
+        lappend written $path
+    }
 }
+set tables [view_tables::merge $written $view_tables::clock_points $view_tables::data_points $view]
+puts "view_tables: [lindex $tables 0] check tables, [lindex $tables 1] clocked arc tables, [lindex $tables 2] combinational arc tables and [lindex $tables 3] insertion tables over [llength $written] models"
+file delete {*}$written {*}[lmap path $written { string cat $path .derate.tsv }]
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 
 # supply pins in pieces
