@@ -337,3 +337,38 @@ the same results.
      - sign-off's routing check passes (routing, slack, electrical and
        clocks run; DRC and the rest not run)
      - 837 cells edited, as in run 025
+   * - 029
+     - tile views
+     - 8d6ecf3 (trial on run 027's files)
+     - views with derates and tables over clock and input slews, timed
+       against run 027's flat top; sign-off's slack, electrical, clocks and
+       corners pass on run 027's top with them
+     - +3.4 (sign-off, in part)
+     -
+     - +2.6 (FF, sign-off, in part)
+     -
+     - scripts/abstract_check.tcl: setup at SS -0.0 to +4.9 (pass), hold at
+       FF -2.3 to +10.6 (11 over the 10 ps margin)
+     - no level built
+   * - 030
+     - tile
+     - db6a2cf with ``input_hold -10`` (trial)
+     - stopped in detailed routing; 5,007 hold buffers at the clock stage
+       (run 027: 5,173), so the input budget is not C8's cause
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 031
+     - tile
+     - db6a2cf with ``HOLD_SLACK_MARGIN = 10`` (trial; the flow of 8d6ecf3)
+     - final files; 2,127 hold buffers at the clock stage; check_floorplan
+       passes (53.13%); sign-off passes but ``record`` (cell area moved)
+     - +27.1 (sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - 0
+     - DRC, LVS and routing pass
+     - 4,801.2 um2 of cells (run 027: 5,025.3)

@@ -37,20 +37,32 @@ after a DRT-1231 stop and left one short, now runs in sessions of its own
 (finding C13): its first session stopped with DRT-1231 on the same pin,
 and its second routed to 0 markers.
 
-Two own checks still fail, each in signoff/pending with its figure and
-cause: the tile's routed utilisation (54.44% against 53 +/- 0.5%, C8), and
-the tile's views against flat timing (C9): the views read setup up to
-52.8 ps better than flat at SS and hold up to 17.1 ps better at FF
-(`scripts/abstract_check.tcl`, which since commit 68f1bbd also compares the
-endpoints at and behind the tiles). The flow keeps 40 ps of setup and 20 ps
-of hold margin at the tile pins for this, and flat timing with all eight
-tile netlists passes at both corners (setup +3.4 ps at SS, hold +2.6 ps at
-FF). Sign-off margins are thin (+3.4 ps setup, +2.6 ps hold).
+Two own checks failed in run 027, each in signoff/pending with its figure
+and cause: the tile's routed utilisation (54.44% against 53 +/- 0.5%, C8),
+and the tile's views against flat timing (C9; views better than flat by up
+to 52.8 ps of setup at SS and 17.1 ps of hold at FF). Flat timing with all
+eight tile netlists passed at both corners (setup +3.4 ps at SS, hold
++2.6 ps at FF). Sign-off margins are thin (+3.4 ps setup, +2.6 ps hold).
+
+**Since release 1.0** (commit 8d6ecf3, not yet released): the tile repairs
+hold to a 10 ps margin instead of 20 ps, which in trial run 031 gave
+53.13% utilisation (check_floorplan passes) and a tile whose sign-off
+passes but for `record`, whose cell area moved as intended (setup +27.1 ps,
+hold +6.8 ps); and the tile's views carry the derates and give checks,
+clocked outputs and the clock's insertion as tables over the clock and
+input slews, which on run 027's top read setup at SS within -0.0 to
++4.9 ps of flat timing (pass) and hold at FF within -2.3 to +10.6 ps
+(11 merge registers over the 10 ps margin by up to 0.6 ps; run 029). The
+top's flow keeps 10 ps (was 40 ps) of extra setup margin and 10 ps (was
+20 ps) of extra hold margin at the tile clock pins. Run 032, `make signoff`
+from a clean checkout of 8d6ecf3, is the run that builds both levels with
+these changes; until its record lands, the figures below are run 027's.
 
 Figures below come from run 027 (commit 68f1bbd) unless a row names
 another run; runs/README.rst gives each run's commits. Runs 015 to 018 were
-made on an earlier history of this repository. Commits after 68f1bbd
-change records and documents only. Figures that rest on the kit's
+made on an earlier history of this repository. Commit 8d6ecf3 changes the
+tile's hold margin, the tile's views and the top flow's margins at the tile
+pins (above); the table's figures are those of 68f1bbd's files. Figures that rest on the kit's
 typical-only SRAM Liberty or on the tile's views are estimates.
 
 | target (specification) | limit | measured | from |
@@ -100,7 +112,7 @@ Closed:
   views, the hand-off and the own scripts read (C3)
 - `make handoff`, with the SDC of every mode and a manifest
 - own scripts, each seen failing on a bad input (scripts/check_selftest.sh,
-  74 cases), and the rail-fall proof
+  85 cases), and the rail-fall proof
 - the four-state runs of a rail loss and of a commanded power-down in
   mid-frame (`scripts/xstate/reload.sh --scenario`), on the synthesised top
 - the top's static IR drop at the workload (C4): with the abstract's straps
@@ -147,19 +159,18 @@ Closed:
   in 438 s at commit b4128b2
 
 Open (signoff/pending lists each item with its figure):
-- the tile's views against flat timing (C9): the views carry no derate and
-  read setup up to 52.8 ps better than flat at SS (201 endpoints over the
-  10 ps margin of `scripts/abstract_check.tcl`) and hold up to 17.1 ps
-  better at FF (202 over), run 027; the flow's 40 ps of setup and 20 ps of
-  hold margin at the tile pins cover it, and flat timing passes.
-  flow/lib/view_derate.tcl, committed switched off, brought the difference
-  on the same top to -3.7 to +7.1 ps at FF (pass) and -9.3 to +15.0 ps at
-  SS (8 over, the tiles' `cfg_valid`, `cfg_addr[11]` and `rst_n`; run 028)
+- the tile's views against flat timing (C9): with commit 8d6ecf3's views
+  on run 027's top, hold at FF reads up to 10.6 ps better than flat at
+  11 merge registers (10 ps margin of `scripts/abstract_check.tcl`), from
+  the tile's clock pin boundary (the view loads the top's clock driver with
+  the whole pin capacitance); setup at SS passes (-0.0 to +4.9 ps; run
+  029). The flow keeps 20 ps of extra hold margin at those registers
 - thin margins at sign-off (+3.4 ps setup at SS, +2.6 ps hold at FF), and
   the `irq` and `tile_pwr_req` paths from the reset synchroniser at the
   west edge, which the ECO's estimate left at -24.2 ps (met at sign-off)
-- the tile's routed utilisation, 54.44% against 53 +/- 0.5%, from the hold
-  buffers of the 30 ps input hold budget (C8)
+- the tile's routed utilisation (C8): 54.44% in run 027 against 53 +/-
+  0.5%, from hold buffers on the scan chains; commit 8d6ecf3's 10 ps hold
+  margin gave 53.13% in trial run 031, to be confirmed by release run 032
 - six mutants survive (tile 8 and 91, top 19, 90, 97 and 108 in the draw of commit 8e580d8), each
   explained in tb/README.rst
 
