@@ -374,8 +374,9 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
        against flat timing are checked by scripts/abstract_check.tcl.
        Since run 029 the views carry the derates (flow/lib/view_derate.tcl),
        are written with no driving cell on any input, and give each input
-       check, clocked output and the clock's insertion as tables over the
-       clock and input slews, joined from 20 models written at clock slews
+       check and clocked output as tables over the clock and input slews
+       (the clock's insertion at 30 ps of clock slew), joined from 20
+       models written at clock slews
        of 5 to 120 ps and input slews of 5 to 160 ps
        (flow/lib/view_tables.tcl); the flow's extra margin is 10 ps of
        setup and of hold at the tile clock pins and stays 20 ps of hold at

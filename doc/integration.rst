@@ -578,9 +578,10 @@ put the tiles' registers +0.2 to +24.7 ps from the mean of the top's
 tile's views). Run 022 recorded no such figure.
 
 The tile's Liberty views carry the tile's 5% on-chip variation, the fast
-view gives each clocked output its early arrival, and each input check,
-clocked output and the clock's insertion are tables over the clock pin's
-transition from 5 to 120 ps and the input's from 5 to 160 ps (finding C9
+view gives each clocked output its early arrival, and each input check
+and clocked output is a table over the clock pin's transition from 5 to
+120 ps and the input's from 5 to 160 ps; the clock's insertion is given at
+30 ps of clock slew (finding C9
 of *Portumna-DMSR design review*; specification, section Clocks). A top
 that gives a slower edge reads the tables by extrapolation. On run 027's
 routed top the views read setup at SS -0.0 to +4.9 ps and hold at FF -2.3

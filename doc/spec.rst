@@ -705,8 +705,11 @@ better at FF. The session therefore:
   library gives it: setup and hold checks as tables over the constrained
   pin's and the clock pin's transition, clocked output arcs over the clock
   pin's transition and the load, the combinational arcs (``rst_n`` to
-  ``cfg_ready``) over the input transition and the load, and the clock's
-  insertion over the clock pin's transition. A value that follows one slew
+  ``cfg_ready``) over the input transition and the load. The clock's
+  insertion (``min_clock_tree_path`` and ``max_clock_tree_path``) stays one
+  number, taken at 30 ps of clock slew, since the top's clock stage, the
+  tree builder and scripts/clock_report.tcl read it so; the timing reads
+  the tables. A value that follows one slew
   must be the same at every value of the other, and every other line of the
   models must agree, or the session stops.
 

@@ -79,8 +79,9 @@ scripts/abstract_check.tcl itself, both sessions.
    * - f: derates, input checks as tables over 5 input slews, ideal clock
      - -6.1 to +0.0, pass (377 endpoints, 200 at or behind a tile)
      - +0.0 to +7.1, pass (409, 209)
-   * - g: derates, checks, clocked outputs and insertion as tables over 4
-       clock slews and 5 input slews (commit 8d6ecf3)
+   * - g: derates, checks and clocked outputs as tables over 4 clock
+       slews and 5 input slews (commit 8d6ecf3; the insertion also a table
+       there, one number at 30 ps of clock slew since the commit after it)
      - -0.0 to +4.9, pass (381, 202)
      - -2.3 to +10.6, fail (419, 219; 11 over)
 
@@ -135,5 +136,15 @@ Cost
 A view session writes 20 models: 235 to 242 s a corner on 2 threads for the
 routed tile, 67 to 114 s for the floorplanned and placed tile that CI
 uses, against 26 s for run 027's three sessions. The joined views have 400
-check tables, 520 clocked arc tables, 4 combinational arc tables and 4
-insertion tables.
+check tables, 520 clocked arc tables and 4 combinational arc tables.
+
+Commit 8d6ecf3 also gave the clock's insertion (``min_clock_tree_path``
+and ``max_clock_tree_path``) as tables over the clock slew. The top's clock
+stage reads it as one number, and release run 032 stopped there after
+14 min::
+
+   Error: cts.tcl, 90 /work/rel32/build/dmsr_tile/abstract/dmsr_tile_slow.lib gives no min clock tree path
+
+Since the next commit the insertion stays one number, taken at 30 ps of
+clock slew, within the 20 to 55 ps at the top's tile clock pins at SS; the
+timing reads the tables, and the insertion steers only the top's tree.

@@ -189,7 +189,7 @@ expect abstract-missing fail '^abstract_check fast: FAIL \(1 failed: the view se
     $abstract ABSTRACT_VIEW=$log/abstract/absent.lib $check
 # the view as the flow writes it: input checks as tables over the input slew, joined from one model a
 # slew; a model whose clocked output differs from the others must stop the join
-expect abstract-tables pass '^view_tables: 4 check tables, 4 clocked arc tables, 0 combinational arc tables and 4 insertion tables over 20 models' \
+expect abstract-tables pass '^view_tables: 4 check tables, 4 clocked arc tables, 0 combinational arc tables and 4 insertion values at 30 ps of clock slew over 20 models' \
     env VIEW_DIR=$log/flat $openroad $cases/abstract/tables.tcl
 expect abstract-tables-good pass '^abstract_check fast: PASS \(hold, 18 endpoints' \
     $abstract ABSTRACT_VIEW=$log/flat/dmsr_tile_fast_tables.lib $check

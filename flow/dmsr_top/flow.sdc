@@ -7,8 +7,8 @@ set_case_analysis 0 [get_ports scan_mode]
 
 source flow/dmsr_top/top.sdc
 
-# The tile's timing views carry the tile's derates and give each input check, clocked output and the
-# clock's insertion as tables over the clock and input slews (flow/lib/abstract.tcl, finding C9). On
+# The tile's timing views carry the tile's derates and give each input check and clocked output as
+# tables over the clock and input slews (flow/lib/abstract.tcl, finding C9). On
 # run 027's routed top they read setup at SS within -0.0 to +4.9 ps of flat timing with the tile
 # netlists (run 029), where the plain views had read up to 52.8 ps better (run 027). The flow therefore
 # keeps 10 ps more margin at the tile clock pins than the clock's 30 ps of setup and 10 ps of hold.

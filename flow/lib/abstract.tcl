@@ -47,7 +47,7 @@ foreach clock_slew $view_tables::clock_points {
     }
 }
 set tables [view_tables::merge $written $view_tables::clock_points $view_tables::data_points $view]
-puts "view_tables: [lindex $tables 0] check tables, [lindex $tables 1] clocked arc tables, [lindex $tables 2] combinational arc tables and [lindex $tables 3] insertion tables over [llength $written] models"
+puts "view_tables: [lindex $tables 0] check tables, [lindex $tables 1] clocked arc tables, [lindex $tables 2] combinational arc tables and [lindex $tables 3] insertion values at $view_tables::insertion_slew ps of clock slew over [llength $written] models"
 file delete {*}$written {*}[lmap path $written { string cat $path .derate.tsv }]
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 

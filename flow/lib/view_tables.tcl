@@ -11,7 +11,9 @@
 # - setup and hold checks: tables over the constrained pin's transition and the clock pin's;
 # - clocked output arcs: tables over the clock pin's transition and the output load;
 # - combinational arcs: tables over the input transition and the output load;
-# - the clock's insertion (min and max clock tree path): tables over the clock pin's transition.
+# - the clock's insertion (min and max clock tree path): one number, taken at the clock slew
+#   view_tables::insertion_slew, since the top's clock stage (flow/dmsr_top/clock.tcl),
+#   scripts/clock_report.tcl and the tree builder read it as one number; timing reads the tables.
 # A value that the model takes from one slew only must be the same at every value of the other, and
 # every other line must agree in all files; otherwise the join stops.
 
@@ -19,6 +21,9 @@ namespace eval view_tables {
     # slews in ps, from below the fastest edge at the top's tile pins to above the slowest
     variable clock_points {5 30 60 120}
     variable data_points {5 20 40 80 160}
+    # the clock slew at which the insertion is given, within the 20 to 55 ps at the top's tile clock
+    # pins at SS (run 027)
+    variable insertion_slew 30
 
     proc read_lines {path} {
         set channel [open $path]
@@ -43,7 +48,7 @@ namespace eval view_tables {
 
     # Writes to out the view joined from paths, the files written for each clock slew of clock_points
     # and, within it, each data slew of data_points. Returns the counts of check tables, clocked arc
-    # tables, combinational arc tables and insertion tables written.
+    # tables, combinational arc tables and insertion values written.
     proc merge {paths clock_points data_points out} {
         set clocks [llength $clock_points]
         set datas [llength $data_points]
@@ -89,10 +94,7 @@ namespace eval view_tables {
                 lappend written "${indent}lu_table_template(view_check) \{" \
                     "${indent}  variable_1 : constrained_pin_transition;" \
                     "${indent}  variable_2 : related_pin_transition;" \
-                    "${indent}  index_1(\"[index $data_points]\");" "${indent}  index_2(\"[index $clock_points]\");" "${indent}\}" \
-                    "${indent}lu_table_template(view_insertion) \{" \
-                    "${indent}  variable_1 : input_net_transition;" \
-                    "${indent}  index_1(\"[index $clock_points]\");" "${indent}\}"
+                    "${indent}  index_1(\"[index $data_points]\");" "${indent}  index_2(\"[index $clock_points]\");" "${indent}\}"
                 dict for {name loads} $templates {
                     foreach {suffix points} [list clock $clock_points data $data_points] {
                         lappend written "${indent}lu_table_template(${name}_$suffix) \{" \
@@ -151,8 +153,10 @@ namespace eval view_tables {
                     }
                     if {$template eq "scalar"} {
                         if {$follows ne "clock"} { error "view_tables: scalar $type arc at line [expr {$row + 1}]" }
-                        lappend written "$indent$table\(view_insertion) \{" "$indent  index_1(\"[index $clock_points]\");" \
-                            "$indent  values(\"[join [lmap row $rows { lindex $row 0 }] {, }]\");"
+                        variable insertion_slew
+                        set position [lsearch -exact $clock_points $insertion_slew]
+                        if {$position < 0} { error "view_tables: the insertion slew $insertion_slew ps is no clock slew of the models" }
+                        lappend written "$indent$table\(scalar) \{" "$indent  values(\"[lindex $rows $position 0]\");"
                         dict incr counts insertion
                     } else {
                         if {![dict exists $templates $template]} { error "view_tables: $type arc at line [expr {$row + 1}] uses template $template" }

@@ -44,4 +44,4 @@ if {[info exists ::env(VIEW_DOCTOR)]} {
     close $channel
 }
 set tables [view_tables::merge $written $view_tables::clock_points $view_tables::data_points $view]
-puts "view_tables: [lindex $tables 0] check tables, [lindex $tables 1] clocked arc tables, [lindex $tables 2] combinational arc tables and [lindex $tables 3] insertion tables over [llength $written] models, $view written"
+puts "view_tables: [lindex $tables 0] check tables, [lindex $tables 1] clocked arc tables, [lindex $tables 2] combinational arc tables and [lindex $tables 3] insertion values at $view_tables::insertion_slew ps of clock slew over [llength $written] models, $view written"
