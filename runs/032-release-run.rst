@@ -1,0 +1,53 @@
+Run 032: release run from a clean checkout (commits 8d6ecf3 and 09d4591)
+========================================================================
+
+``make signoff RUN=032 SIGNOFF_RECORD=1`` from a fresh clone of commit
+8d6ecf3 in an empty build folder, at the Makefile's pinned thread counts
+(tile stages 8, top stages 12, sign-off 8), beside CI's run at low
+priority. Figures that rest on the tile's views or on the SRAMs'
+typical-only Liberty are estimates.
+
+First start: stopped in the top's clock stage
+---------------------------------------------
+
+The tile was built through its ECO and views. Its final database has the
+same SHA-256 sum as trial run 031's (``fa8dcb6a...``); its GDS differs in
+its sum. The top's clock stage stopped after 14 min::
+
+   Error: cts.tcl, 90 /work/rel32/build/dmsr_tile/abstract/dmsr_tile_slow.lib gives no min clock tree path
+
+flow/dmsr_top/clock.tcl reads the tile's insertion as one number, and
+commit 8d6ecf3 had made it a table over the clock slew. Commit 09d4591
+gives it as one number again, at 30 ps of clock slew (run 029's record).
+
+Second start
+------------
+
+Commit 09d4591 was pulled into the same checkout and ``make signoff`` run
+again. The tile's stages were up to date (content unchanged); its views
+were written again, and the top was built from synthesis.
+
+Stage times (12 threads): placement 371 s, clock tree 918 s, route
+2,113 s.
+
+The top's clock stage, whose flow constraints keep 10 ps of extra setup and
+hold margin at the tile clock pins (40 ps and 20 ps before), ended its hold
+repair short of its target::
+
+   [INFO RSZ-0046] Found 4978 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -210.280 | -87562.203 | u_station_4/u_parser/state[1]$_DFF_P_/SI
+       final |       0 |    1567 |            0 |    +0.4% | -137.918 | -12428.486 | u_station_4/u_parser/state[1]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 1567 hold buffers.
+
+Run 027's repair started from 4,537 endpoints and -175.2 ps, inserted 8,443
+hold buffers in about 6,860 iterations and ended at +10.0 ps; this one
+stopped after about 7,000 iterations with 1,567. Read at FF on the clock
+stage's database (placement estimate), 547 endpoints miss hold by more than
+10 ps: ring_clk paths inside the stations, whose parser registers behind
+the header clock gate are clocked about 180 ps before the registers of the
+ring_clk register tree (``u_station_4/u_parser/opcode[0]`` at 407.4 ps,
+``state[1]`` at 588.2 ps), the raw lane inputs into ``u_lane_forward``, and
+the tile outputs of tiles 5 and 1 into the merge registers. The global
+route report reads setup -129.6 ps and hold -140.5 ps (run 027: -162.1 and
+-43.3 ps). The ECO stage repairs hold again on the routed top.

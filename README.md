@@ -55,8 +55,15 @@ input slews, which on run 027's top read setup at SS within -0.0 to
 (11 merge registers over the 10 ps margin by up to 0.6 ps; run 029). The
 top's flow keeps 10 ps (was 40 ps) of extra setup margin and 10 ps (was
 20 ps) of extra hold margin at the tile clock pins. Run 032, `make signoff`
-from a clean checkout of 8d6ecf3, is the run that builds both levels with
-these changes; until its record lands, the figures below are run 027's.
+from a clean checkout of 8d6ecf3, stopped in the top's clock stage, which
+reads the tile's insertion as one number (commit 09d4591 gives it so
+again), and was started again in the same checkout; its tile equals run
+031's. In its second start the top's clock-stage hold repair stopped at
+-137.9 ps with 1,567 hold buffers (run 027: +10.0 ps with 8,443), on
+ring_clk paths inside the stations, the raw lane inputs and two tiles'
+outputs; the ECO stage repairs hold again on the routed top
+(runs/032-release-run.rst). Until run 032's sign-off lands, the figures
+below are run 027's.
 
 Figures below come from run 027 (commit 68f1bbd) unless a row names
 another run; runs/README.rst gives each run's commits. Runs 015 to 018 were
@@ -159,6 +166,10 @@ Closed:
   in 438 s at commit b4128b2
 
 Open (signoff/pending lists each item with its figure):
+- release run 032 with commits 8d6ecf3 and 09d4591, under way: the top's
+  clock-stage hold repair stopped short (RSZ-0064, -137.9 ps), so its ECO
+  and sign-off decide whether the top closes with the new views and
+  margins
 - the tile's views against flat timing (C9): with commit 8d6ecf3's views
   on run 027's top, hold at FF reads up to 10.6 ps better than flat at
   11 merge registers (10 ps margin of `scripts/abstract_check.tcl`), from
