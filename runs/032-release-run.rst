@@ -51,3 +51,15 @@ ring_clk register tree (``u_station_4/u_parser/opcode[0]`` at 407.4 ps,
 the tile outputs of tiles 5 and 1 into the merge registers. The global
 route report reads setup -129.6 ps and hold -140.5 ps (run 027: -162.1 and
 -43.3 ps). The ECO stage repairs hold again on the routed top.
+
+Read again on the clock stage's database (placement estimate, each
+endpoint's worst hold path at FF and its setup slack), the 547 endpoints
+that miss hold by more than 10 ps are 343 in the stations (hold down to
+-114.3 ps, setup slack above 9 ns), 66 in ``u_lane_forward`` (down to
+-43.9 ps, setup +241 ps or more), 12 others, and 126 merge registers behind
+the tiles (down to -44.4 ps, setup from +10.2 ps). For 37 of the merge
+registers the setup slack is smaller than the hold miss, so that no delay
+meets both; the others leave room. The new views put the tile's clocked
+outputs later at SS (derates and the clock pin's slew) and ask 20 ps more
+hold than the clock's 10 ps at these registers, so their window has
+narrowed. The station and lane endpoints leave room for buffers.
