@@ -353,9 +353,10 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
        margin is 10 ps again and the 30 ps input budget stays
        (flow/dmsr_tile/config.mk).
      - fixed in the flow: the clock stage inserts 2,127 hold buffers and the
-       routed tile holds 53.13% (run 031); the tile's sign-off on that
-       margin is run 031's
-     - scripts/check_floorplan.tcl on runs 017, 030 and 031
+       routed tile holds 53.13% (run 031, and run 032's tile, whose final
+       database is the same); its sign-off passes every check but
+       ``record``, whose cell area moved as intended (run 031)
+     - scripts/check_floorplan.tcl on runs 017, 030, 031 and 032
    * - C9
      - The tile's Liberty views carry no derate, because
        ``write_timing_model`` leaves the 5% on-chip variation out, so the

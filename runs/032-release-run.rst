@@ -63,3 +63,32 @@ meets both; the others leave room. The new views put the tile's clocked
 outputs later at SS (derates and the clock pin's slew) and ask 20 ps more
 hold than the clock's 10 ps at these registers, so their window has
 narrowed. The station and lane endpoints leave room for buffers.
+
+ECO
+---
+
+The ECO stage's repair, at its estimate on the routed top::
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.      (worst: tile_pwr_req, -63.1 ps)
+   [INFO RSZ-0046] Found 1109 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 350 hold buffers.
+   eco: hold round 1, 48 endpoints left, 153 buffers at their pins
+   eco: hold round 2, 4 endpoints left, 4 buffers at their pins
+   worst slack max -65.0
+   worst slack min 10.0
+   eco: 2497 new or resized cells
+   eco: 11507 nets to route again (changed)
+
+Hold reaches its 10 ps margin at the estimate; setup stays at -65.0 ps on
+``tile_pwr_req``, the output from the reset synchroniser at the west edge
+that run 027's ECO estimate had left at -24.2 ps (met at its sign-off).
+The edit is three times run 027's (837 cells, 5,471 nets to route).
+
+scripts/check_floorplan.tcl on this run's tile, by hand beside the run::
+
+   ok   utilisation            53.13% of 17110 um2 (37547 cells and taps, target 53 +/- 0.5)
+   check_floorplan: all passed
+
+The ECO's detailed route, the sign-off of both levels and the own checks
+were still running when this record was written.

@@ -61,9 +61,12 @@ again), and was started again in the same checkout; its tile equals run
 031's. In its second start the top's clock-stage hold repair stopped at
 -137.9 ps with 1,567 hold buffers (run 027: +10.0 ps with 8,443), on
 ring_clk paths inside the stations, the raw lane inputs and two tiles'
-outputs; the ECO stage repairs hold again on the routed top
-(runs/032-release-run.rst). Until run 032's sign-off lands, the figures
-below are run 027's.
+outputs. Its ECO met hold at its estimate (+10.0 ps) but left setup at
+-65.0 ps on `tile_pwr_req` (run 027's ECO estimate: -24.2 ps, met at
+sign-off), with 2,497 cells edited; its route, sign-off and own checks
+were still running at this commit (runs/032-release-run.rst). The tile of
+run 032 holds 53.13% utilisation, and check_floorplan passes on it (C8
+closed). Until run 032's sign-off lands, the figures below are run 027's.
 
 Figures below come from run 027 (commit 68f1bbd) unless a row names
 another run; runs/README.rst gives each run's commits. Runs 015 to 018 were
@@ -85,7 +88,7 @@ typical-only SRAM Liberty or on the tile's views are estimates.
 | pixel period (peak run) | at most 60 cycles | 53 (top), 45 (tile) | both benches |
 | latency | tile 76, ports to ports 88 cycles | 64 and 71, exact in every checking run | both benches |
 | SLVT share | at most 28% of cells a level | tile 23.0% of 38,043, top 14.3% of 34,033 cells | run 027, `scripts/check_vt.py` |
-| tile utilisation and aspect | 53% routed, 1.6:1 | 54.44% (open), 1.592:1 | runs 017, 027, `scripts/check_floorplan.tcl` |
+| tile utilisation and aspect | 53% routed, 1.6:1 | 53.13% (runs 031 and 032, commit 8d6ecf3; 54.44% in run 027), 1.592:1 | runs 031, 032, `scripts/check_floorplan.tcl` |
 | top channels and margins | at most 12 um | 12.000 um widest | run 027, `scripts/check_channels.tcl` |
 | routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile wires on M2-M6; top routed to 0 router markers before and after its ECO, across the tiles on M7; sign-off's routing check, LVS and DRC pass at both levels | run 027 |
 | static IR drop | 3% at 1.25 x workload power (0.6% tile and 1.8% top at workload) | tile: 0.337% at the workload (sign-off), 0.42% at 1.25 times it; top at the workload (sign-off, tiles counted with their own 40.71 mW): VDD 0.98%, VDD_TILE 0.48%, VSS 0.72%; at 1.25 times (`scripts/ir_scaled.tcl`): VDD 1.12%, VDD_TILE 1.72% and VSS 1.75% with the tile's own drop (0.42% and 0.40%); maps in runs/top_ir_*.png (run 027, at 1.25 times the workload); estimates | runs 017, 027 |
@@ -98,6 +101,10 @@ typical-only SRAM Liberty or on the tile's views are estimates.
 ## Closed and open
 
 Closed:
+- the tile's routed utilisation (C8): the tile repairs hold to a 10 ps
+  margin, and its routed utilisation is 53.13% (runs 031 and 032; 54.44%
+  in run 027), check_floorplan passing; its sign-off passes every check
+  but `record`, whose cell area moved as intended (run 031)
 - the specification (doc/spec.rst), the interface manual (doc/interface.rst),
   the integration manual (doc/integration.rst) and the review table
   (doc/design_review.rst, findings R1 to R12, S1 to S6, V1, V2, C1 to C13)
@@ -167,9 +174,11 @@ Closed:
 
 Open (signoff/pending lists each item with its figure):
 - release run 032 with commits 8d6ecf3 and 09d4591, under way: the top's
-  clock-stage hold repair stopped short (RSZ-0064, -137.9 ps), so its ECO
-  and sign-off decide whether the top closes with the new views and
-  margins
+  clock-stage hold repair stopped short (RSZ-0064, -137.9 ps), and its ECO
+  left setup at -65.0 ps on `tile_pwr_req` at its estimate, so the top is
+  not expected to pass sign-off's slack check with these views and margins;
+  37 merge registers behind the tiles have less setup slack than their hold
+  miss at the clock stage
 - the tile's views against flat timing (C9): with commit 8d6ecf3's views
   on run 027's top, hold at FF reads up to 10.6 ps better than flat at
   11 merge registers (10 ps margin of `scripts/abstract_check.tcl`), from
@@ -179,9 +188,6 @@ Open (signoff/pending lists each item with its figure):
 - thin margins at sign-off (+3.4 ps setup at SS, +2.6 ps hold at FF), and
   the `irq` and `tile_pwr_req` paths from the reset synchroniser at the
   west edge, which the ECO's estimate left at -24.2 ps (met at sign-off)
-- the tile's routed utilisation (C8): 54.44% in run 027 against 53 +/-
-  0.5%, from hold buffers on the scan chains; commit 8d6ecf3's 10 ps hold
-  margin gave 53.13% in trial run 031, to be confirmed by release run 032
 - six mutants survive (tile 8 and 91, top 19, 90, 97 and 108 in the draw of commit 8e580d8), each
   explained in tb/README.rst
 
