@@ -170,8 +170,8 @@ Closed:
   858 s (14.3 minutes); `.ci/run` from a clean clone with an empty HOME
   passed in 579 s at commit d199ecf, in 519 s at commit f0da7ec, and in
   585 s at commit 39e8d5e at low priority beside the release run 027, in
-  438 s at commit b4128b2, and in 835 s at commit 8d6ecf3 at low priority
-  beside the release run 032
+  438 s at commit b4128b2, in 835 s at commit 8d6ecf3 and in 1,049 s at
+  commit 8e3b5fd, both at low priority beside the release run 032
 
 Open (signoff/pending lists each item with its figure):
 - release run 032 with commits 8d6ecf3 and 09d4591, under way: the top's
