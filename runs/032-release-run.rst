@@ -80,9 +80,9 @@ The ECO stage's repair, at its estimate on the routed top::
    eco: 2497 new or resized cells
    eco: 11507 nets to route again (changed)
 
-Hold reaches its 10 ps margin at the estimate; setup stays at -65.0 ps on
-``tile_pwr_req``, the output from the reset synchroniser at the west edge
-that run 027's ECO estimate had left at -24.2 ps (met at its sign-off).
+Hold reaches its 10 ps margin at the estimate; setup stays at -65.0 ps
+(the setup repair's last worst endpoint was ``tile_pwr_req``, at
+-63.1 ps; run 027's ECO estimate had been -24.2 ps, met at its sign-off).
 The edit is three times run 027's (837 cells, 5,471 nets to route).
 
 scripts/check_floorplan.tcl on this run's tile, by hand beside the run::
@@ -90,5 +90,56 @@ scripts/check_floorplan.tcl on this run's tile, by hand beside the run::
    ok   utilisation            53.13% of 17110 um2 (37547 cells and taps, target 53 +/- 0.5)
    check_floorplan: all passed
 
-The ECO's detailed route, the sign-off of both levels and the own checks
-were still running when this record was written.
+The ECO's detailed route converged to 1 marker (9,666, 953, 789, 24, 3,
+then 1 through the last passes) in one session; the stage took 3,723 s.
+
+Sign-off and own checks
+-----------------------
+
+The tile::
+
+   SIGNOFF PASS dmsr_tile (report.json: setup +27.1 ps, hold +6.8 ps, 40.45 mW,
+   4,801.2 um2 of cells, wire 187,893 um; record renewed with --record)
+
+Own checks, from the run's log (``make own-checks`` beside the sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scripts/check_vt.py
+     - pass: SLVT 24.9% of 34,973 tile cells, 13.8% of 35,256 top cells
+   * - scripts/check_clamps.py
+     - pass: 1,048 of 1,048
+   * - scripts/check_floorplan.tcl
+     - pass: tile utilisation 53.13% (C8 closed)
+   * - scripts/check_channels.tcl
+     - pass: widest 12.000 um
+   * - scripts/clock_report.tcl
+     - pass: tile clk 229.0 ps mean, 30.8 ps skew at SS; top clk 687.5 and
+       103.2 ps, ring_clk 642.4 and 316.5 ps at SS (run 027: 234.3 ps)
+   * - scripts/flat_timing.tcl
+     - fail at SS: setup -28.5 ps (TNS -55.3 ps), hold +13.0 ps (run 027:
+       +3.4 and +15.1 ps); paths into the tiles +1.9 ps at worst; the fast
+       corner was not run, since the make rule stops at the first corner
+       that fails
+   * - scripts/abstract_check.tcl
+     - slow pass (370 endpoints, -0.1 to +4.9 ps); fast fail (422
+       endpoints, -2.3 to +10.6 ps, 5 over, largest at
+       ``u_merge/gen_tile_block[1].word[28]``)
+   * - scripts/pwr_ok_timing.tcl
+     - fail at SS: the 1 ns bound from ``tile_pwr_ok`` missed by 65.0 ps at
+       ``u_merge/gen_tile_block[5].word[117]`` (run 027: +50.9 ps); pass at
+       FF (+269.9 ps); recovery and removal of ``rail_fall`` met
+   * - scripts/scan_shift (tile)
+     - pass: 2 chains, 4,390 flops
+
+The top's sign-off was still running (its DRC) when this record was
+written; its verdict, scan shift of the top, the four-state runs and IR at
+1.25 times the workload are not in this record.
+
+The top built with the new views and margins therefore misses setup at SS
+in flat timing and the ``tile_pwr_ok`` bound by 65.0 ps, where run 027 met
+both; the ECO's estimate had already read -65.0 ps of setup.
+Release 1.0 (run 027) stays the signed-off design.

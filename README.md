@@ -62,9 +62,14 @@ again), and was started again in the same checkout; its tile equals run
 -137.9 ps with 1,567 hold buffers (run 027: +10.0 ps with 8,443), on
 ring_clk paths inside the stations, the raw lane inputs and two tiles'
 outputs. Its ECO met hold at its estimate (+10.0 ps) but left setup at
--65.0 ps on `tile_pwr_req` (run 027's ECO estimate: -24.2 ps, met at
-sign-off), with 2,497 cells edited; its route, sign-off and own checks
-were still running at this commit (runs/032-release-run.rst). The tile of
+-65.0 ps (run 027's ECO estimate: -24.2 ps, met at sign-off), with 2,497
+cells edited. The tile gives SIGNOFF PASS (setup +27.1 ps, hold +6.8 ps,
+its record renewed). On the top, flat timing misses setup at SS by
+28.5 ps (hold +13.0 ps), the `tile_pwr_ok` bound is missed by 65.0 ps at
+SS, and abstract_check fails at FF (5 merge registers up to 0.6 ps over);
+the top's sign-off was still running at this commit
+(runs/032-release-run.rst). Release 1.0 (run 027) stays the signed-off
+design. The tile of
 run 032 holds 53.13% utilisation, and check_floorplan passes on it (C8
 closed). Until run 032's sign-off lands, the figures below are run 027's.
 
@@ -176,8 +181,8 @@ Closed:
 Open (signoff/pending lists each item with its figure):
 - release run 032 with commits 8d6ecf3 and 09d4591, under way: the top's
   clock-stage hold repair stopped short (RSZ-0064, -137.9 ps), and its ECO
-  left setup at -65.0 ps on `tile_pwr_req` at its estimate, so the top is
-  not expected to pass sign-off's slack check with these views and margins;
+  left setup at -65.0 ps at its estimate; flat timing misses setup at SS by
+  28.5 ps and the `tile_pwr_ok` bound is missed by 65.0 ps;
   37 merge registers behind the tiles have less setup slack than their hold
   miss at the clock stage
 - the tile's views against flat timing (C9): with commit 8d6ecf3's views
