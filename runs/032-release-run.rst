@@ -121,7 +121,11 @@ Own checks, from the run's log (``make own-checks`` beside the sign-off):
        103.2 ps, ring_clk 642.4 and 316.5 ps at SS (run 027: 234.3 ps)
    * - scripts/flat_timing.tcl
      - fail at SS: setup -28.5 ps (TNS -55.3 ps), hold +13.0 ps (run 027:
-       +3.4 and +15.1 ps); paths into the tiles +1.9 ps at worst; the fast
+       +3.4 and +15.1 ps); failing endpoints ``tile_pwr_req`` (-28.5 ps)
+       and ``irq`` (-14.6 ps), outputs fed from the reset synchroniser by
+       the west edge, and ``u_lane_forward/commit_armed`` (-12.1 ps); paths
+       into the tiles +1.9 ps at worst (read by hand on the run's flat
+       netlists after the run); the fast
        corner was not run, since the make rule stops at the first corner
        that fails
    * - scripts/abstract_check.tcl
