@@ -139,9 +139,20 @@ Own checks, from the run's log (``make own-checks`` beside the sign-off):
    * - scripts/scan_shift (tile)
      - pass: 2 chains, 4,390 flops
 
-The top's sign-off was still running (its DRC) when this record was
-written; its verdict, scan shift of the top, the four-state runs and IR at
-1.25 times the workload are not in this record.
+The top's sign-off (``signoff run signoff/dmsr_top.toml -j 8 --record``),
+from its report.json::
+
+   SIGNOFF FAIL dmsr_top: failed routing, slack; drc (385 windows) and levels pass
+   routing  rules/Short/M6: inst:u_tile_4 and net8130 at 12.005 111.760 um
+   setup/func/SS         -0.012147 ns, s_raw_tvalid[0] to u_lane_forward/commit_armed$_SDFF_PP0_/D
+   output_setup/func/SS  -0.028473 ns, u_reset_sync/stage_2$_DFF_PN0_/QN to tile_pwr_req (2 of 191 endpoints)
+   hold/func/FF          -0.020636 ns, u_merge/gen_chain[4].gen_stage.word[48]$_SDFF_PN0_/QN to u_power_ctrl/tile_rst_n[5]$_DFF_P_/SI (2 endpoints)
+   hold/func/TT          -0.004309 ns, the same path
+   figures: power 333.0 mW, 5,000.0 um2 of cells, wire 446,643 um
+
+The short is the ECO route's last marker, a wire of net8130 against tile 4
+at the die's west margin. The top's scan shift, the four-state runs and IR
+at 1.25 times the workload were not reached before the session ended.
 
 The top built with the new views and margins therefore misses setup at SS
 in flat timing and the ``tile_pwr_ok`` bound by 65.0 ps, where run 027 met

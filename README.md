@@ -66,8 +66,11 @@ outputs. Its ECO met hold at its estimate (+10.0 ps) but left setup at
 cells edited. The tile gives SIGNOFF PASS (setup +27.1 ps, hold +6.8 ps,
 its record renewed). On the top, flat timing misses setup at SS by
 28.5 ps (hold +13.0 ps), the `tile_pwr_ok` bound is missed by 65.0 ps at
-SS, and abstract_check fails at FF (5 merge registers up to 0.6 ps over);
-the top's sign-off was still running at this commit
+SS, and abstract_check fails at FF (5 merge registers up to 0.6 ps over).
+The top's sign-off fails on slack (setup -28.5 ps at `tile_pwr_req` and
+-12.1 ps at `u_lane_forward/commit_armed` at SS, hold -20.6 ps on a scan
+hop into `u_power_ctrl` at FF) and on routing (one M6 short left by the
+ECO route against tile 4); DRC and `levels` pass
 (runs/032-release-run.rst). Release 1.0 (run 027) stays the signed-off
 design. The tile of
 run 032 holds 53.13% utilisation, and check_floorplan passes on it (C8
