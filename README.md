@@ -37,8 +37,7 @@ after a DRT-1231 stop and left one short, now runs in sessions of its own
 (finding C13): its first session stopped with DRT-1231 on the same pin,
 and its second routed to 0 markers.
 
-Two own checks failed in run 027, each in signoff/pending with its figure
-and cause: the tile's routed utilisation (54.44% against 53 +/- 0.5%, C8),
+Two own checks failed in run 027: the tile's routed utilisation (54.44% against 53 +/- 0.5%, C8),
 and the tile's views against flat timing (C9; views better than flat by up
 to 52.8 ps of setup at SS and 17.1 ps of hold at FF). Flat timing with all
 eight tile netlists passed at both corners (setup +3.4 ps at SS, hold
@@ -48,9 +47,9 @@ eight tile netlists passed at both corners (setup +3.4 ps at SS, hold
 hold to a 10 ps margin instead of 20 ps, which in trial run 031 gave
 53.13% utilisation (check_floorplan passes) and a tile whose sign-off
 passes but for `record`, whose cell area moved as intended (setup +27.1 ps,
-hold +6.8 ps); and the tile's views carry the derates and give checks,
-clocked outputs and the clock's insertion as tables over the clock and
-input slews, which on run 027's top read setup at SS within -0.0 to
+hold +6.8 ps); and the tile's views carry the derates and give checks and
+clocked outputs as tables over the clock and input slews (the clock's
+insertion at 30 ps of clock slew), which on run 027's top read setup at SS within -0.0 to
 +4.9 ps of flat timing (pass) and hold at FF within -2.3 to +10.6 ps
 (11 merge registers over the 10 ps margin by up to 0.6 ps; run 029). The
 top's flow keeps 10 ps (was 40 ps) of extra setup margin and 10 ps (was
