@@ -120,8 +120,14 @@ to = ["u_ring_reset_sync.stage_1", "u_ring_reset_sync.stage_2"]
 reason = "asserted asynchronously, released through a two-stage reset synchroniser on ring_clk"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage_2"]
+to = ["u_overflow_sync.u_dst_reset_sync.stage_1", "u_overflow_sync.u_dst_reset_sync.stage_2"]
+reason = "the clk side's reset holds the ring side of the overflow flag in reset, asserted asynchronously and released through a two-stage reset synchroniser on ring_clk"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_overflow_sync.acknowledge", "u_overflow_sync.request", "u_ring_station.u_fifo.read_gray", "u_ring_station.u_fifo.read_pointer[2]", "u_ring_station.u_fifo.read_settled", "u_ring_station.u_fifo.u_write_bridge.start", "u_ring_station.u_fifo.write_gray", "u_ring_station.u_fifo.write_pointer[2]", "u_station_*.u_loader.u_fifo.read_gray", "u_station_*.u_loader.u_fifo.read_pointer", "u_station_*.u_loader.u_fifo.read_settled", "u_station_*.u_loader.u_fifo.u_write_bridge.start", "u_station_*.u_loader.u_fifo.write_gray", "u_station_*.u_loader.u_fifo.write_pointer", "u_top_regs.acknowledge", "u_top_regs.request"]
+from = ["u_overflow_sync.acknowledge", "u_overflow_sync.request", "u_ring_station.u_fifo.read_gray", "u_ring_station.u_fifo.read_pointer[2]", "u_ring_station.u_fifo.read_settled", "u_ring_station.u_fifo.u_write_bridge.start", "u_ring_station.u_fifo.write_gray", "u_ring_station.u_fifo.write_pointer[2]", "u_station_*.u_loader.u_fifo.read_gray", "u_station_*.u_loader.u_fifo.read_pointer[2]", "u_station_*.u_loader.u_fifo.read_settled", "u_station_*.u_loader.u_fifo.u_write_bridge.start", "u_station_*.u_loader.u_fifo.write_gray", "u_station_*.u_loader.u_fifo.write_pointer[2]", "u_top_regs.acknowledge", "u_top_regs.request"]
 reason = "Gray-coded FIFO pointers (the top pointer bit equals the Gray one), the FIFO reset handshake and the request and acknowledge toggles, each into a two-stage synchroniser"
 
 # shift mode leaves tile_pwr_ok free, so its synchroniser shows there

@@ -19,7 +19,8 @@ set_load 4 [all_outputs]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # the same crossings have no hold relation
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# error flags and register reads go back to the ring through synchronisers
+# error flags and register reads go back to the ring through synchronisers, and the clk side's
+# reset reaches the overflow flag's ring side through a reset synchroniser
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same crossings have no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

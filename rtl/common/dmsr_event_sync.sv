@@ -1,4 +1,5 @@
 module dmsr_event_sync (
+  input  logic scan_mode,
   input  logic src_clk,
   input  logic src_reset_n,
   input  logic src_event,
@@ -7,15 +8,28 @@ module dmsr_event_sync (
   output logic dst_event
 );
 
+  logic dst_reset_src_n;
+  logic src_run;
   logic pending;
   logic request;
   logic request_sync;
   logic acknowledge;
   logic acknowledge_sync;
 
+  // The source side is also held in reset while the destination is, so that
+  // an event raised then is dropped and not merged into a request after it.
+  dmsr_reset_sync u_dst_reset_sync (
+    .clk       (src_clk),
+    .rst_n     (dst_reset_n),
+    .scan_mode (scan_mode),
+    .reset_n   (dst_reset_src_n)
+  );
+
+  assign src_run = src_reset_n & dst_reset_src_n;
+
   // source side: one request at a time, later events merge into it
   always_ff @(posedge src_clk) begin
-    if (!src_reset_n) begin
+    if (!src_run) begin
       pending <= 1'b0;
       request <= 1'b0;
     end else begin

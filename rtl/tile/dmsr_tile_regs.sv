@@ -54,12 +54,17 @@ module dmsr_tile_regs #(
   logic [10:0]  height;
   logic         enable;
   logic         staging_enable;
+  logic         current_enable;
+
+  // The active registers load at the end of the commit cycle, so a write in
+  // that cycle is judged by the staged ENABLE that the commit is loading.
+  assign current_enable = commit ? staging_enable : enable;
 
   // weight writes go to the macros from the pins cycle
   assign write_now = cfg_valid & rst_n;
   assign weight_address = cfg_addr[11];
   assign weight_mapped = weight_address & (32'(cfg_addr[10:8]) < MACROS);
-  assign weight_write = write_now & weight_mapped & ~enable;
+  assign weight_write = write_now & weight_mapped & ~current_enable;
   assign weight_macro = cfg_addr[10:8];
   assign weight_word = cfg_addr[7:0];
 
@@ -69,7 +74,7 @@ module dmsr_tile_regs #(
       weight_refused_q <= 1'b0;
     end else begin
       write_q <= write_now;
-      weight_refused_q <= write_now & weight_mapped & enable;
+      weight_refused_q <= write_now & weight_mapped & current_enable;
     end
   end
 

@@ -50,6 +50,12 @@ module dmsr_lane_forward (
   logic [7:0] credit_ok;
   logic [2:0] stale [8];
   logic [6:1] slot;
+  logic       round_start;
+  logic       catch_up;
+  logic       lane0_round;
+  logic [7:1] catch_up_ok;
+  logic [3:0] idle_count;
+  logic       others_valid;
   logic [7:0] recorded;
   logic [7:1] mark;
   logic [7:0] mark_now;
@@ -109,19 +115,48 @@ module dmsr_lane_forward (
   end
 
   // rounds
+  // A round opens with a transfer on lane 0, or without lane 0 once ready[0]
+  // has waited CATCH_UP_WAIT cycles while another lane holds a beat, so a
+  // lane that missed its cycle still gets one when lane 0 has no beat.
+  localparam int CATCH_UP_WAIT = 10;  // over the 7 idle cycles before a 60-cycle lane 0 beat
+
+  // A round without lane 0 takes only beats without tuser, so that no lane
+  // starts a frame ahead of lane 0 and misses that frame's commit mark.
+  // A beat stays valid until it transfers, so last cycle's valid will do.
+  assign catch_up_ok = s_raw_tvalid[7:1] & ~s_raw_tuser[7:1];
+
+  always_ff @(posedge clk) begin
+    others_valid <= |catch_up_ok;
+  end
+
+  assign catch_up    = (idle_count == 4'(CATCH_UP_WAIT)) & others_valid;
+  assign round_start = s_raw_tready[0] & (s_raw_tvalid[0] | catch_up);
+
   always_ff @(posedge clk) begin
     if (!reset_n || !run_q) begin
-      ready <= 8'd0;
-      slot  <= 6'd0;
+      ready       <= 8'd0;
+      slot        <= 6'd0;
+      idle_count  <= 4'd0;
+      lane0_round <= 1'b0;
     end else begin
       // a credit spent in this cycle still reads as back until its stale
       // count starts, so no round opens in a cycle with any transfer
-      ready[0] <= (&credit_ok) & ~(|transfer) & ~(|slot[6:1]);
-      ready[1] <= transfer[0] & credit_ok[1];
+      ready[0] <= (&credit_ok) & ~(|transfer) & ~(|slot[6:1]) & ~round_start;
+      ready[1] <= round_start & credit_ok[1] & (transfer[0] | catch_up_ok[1]);
       for (int lane = 2; lane < 8; lane++) begin
-        ready[lane] <= slot[lane-1] & credit_ok[lane];
+        ready[lane] <= slot[lane-1] & credit_ok[lane] & (lane0_round | catch_up_ok[lane]);
       end
-      slot <= {slot[5:1], transfer[0]};
+      slot <= {slot[5:1], round_start};
+
+      if (round_start) begin
+        lane0_round <= transfer[0];
+      end
+
+      if (!s_raw_tready[0] || round_start) begin
+        idle_count <= 4'd0;
+      end else if (idle_count != 4'(CATCH_UP_WAIT)) begin
+        idle_count <= idle_count + 4'd1;
+      end
     end
   end
 

@@ -133,16 +133,17 @@ module dmsr_merge (
     final_word <= chosen[124:0];
   end
 
-  // output register, held until taken
+  // Output register, held until taken. A stream clear keeps a presented block,
+  // which only the core reset may withdraw, and takes no new one.
   always_ff @(posedge clk) begin
-    if (!reset_n || clear_q) begin
+    if (!reset_n) begin
       out_valid <= 1'b0;
       out_word  <= '0;
       out_drop  <= 1'b0;
     end else begin
-      out_drop <= final_valid & out_valid & ~m_rgb_tready;
+      out_drop <= final_valid & ~clear_q & out_valid & ~m_rgb_tready;
       if (!out_valid || m_rgb_tready) begin
-        out_valid <= final_valid;
+        out_valid <= final_valid & ~clear_q;
         out_word  <= final_word;
       end
     end

@@ -522,6 +522,7 @@ module dmsr_top (
   assign ring_out_data  = flit_data[9];
 
   dmsr_event_sync u_overflow_sync (
+    .scan_mode   (scan_mode),
     .src_clk     (ring_clk),
     .src_reset_n (ring_reset_n),
     .src_event   (|overflow),
