@@ -218,16 +218,21 @@ cycle t, the tile takes the first beat (``s_raw_tvalid`` high) that arrives
 in cycle t + 4 or later. The credit stays high until a beat is taken, and
 falls in the cycle after the beat is taken. A beat that arrives while the
 tile holds no credit, including one that arrives within four cycles of the
-credit's rise, is dropped and sets ``cfg_err[0]``.
+credit's rise, is dropped and sets ``cfg_err[0]`` in an enabled tile.
 
 An enabled tile raises its credit again 41 cycles after it takes a beat, so
 beats can be taken at most once every 45 cycles. After the last beat of a
 frame (row H + 5, column 245) the credit rises no earlier than the cycle in
 which that beat's block is at the east pins, so a following ``tuser`` beat
-is always computed with the registers of its own frame. A disabled tile
-holds its credit high and drops every beat without a flag, but it still
+is always computed with the registers of its own frame. A beat after row
+H + 5 spends the credit like any other beat, and a row H + 5 ended early by
+``tlast`` ends the frame as its last beat does.
+
+A disabled tile holds its credit high and drops every beat, but it still
 loads its staging registers at a commit mark, so that ``ENABLE`` can be
-set.
+set. It sets no flag for a beat, and does not take a beat within four
+cycles of its credit's rise, a commit beat included. A tile that a commit
+mark enables starts a frame at that beat, without a framing error.
 
 Block output
 ~~~~~~~~~~~~
@@ -268,8 +273,11 @@ the active registers at the next taken ``tuser`` beat that also has
 ``s_raw_tlast`` high (the commit mark, set by the top), before that beat is
 processed. A weight write goes to the weight macros at once and is taken
 only while the active ``ENABLE`` is 0. A weight write to an enabled tile is
-dropped and sets ``cfg_err[2]``. A write to an address that is not in the
-map is dropped and sets ``cfg_err[3]``.
+dropped and sets ``cfg_err[2]``. A register write taken in the cycle of the
+commit beat stays staged for the next commit, and a weight write in that
+cycle is judged by the ``ENABLE`` before the commit. From the cycle after
+the commit beat, the committed registers decide. A write to an address that
+is not in the map is dropped and sets ``cfg_err[3]``.
 
 .. list-table:: Tile address map
    :header-rows: 1
@@ -313,7 +321,7 @@ map is dropped and sets ``cfg_err[3]``.
      - ERR_CLEAR
      - any
      -
-     - clears ``cfg_err`` at once (not staged)
+     - clears ``cfg_err`` without staging, as given under Tile error flags
    * - 0x800 + 0x100 m + w
      - WEIGHT
      - [63:0]
@@ -342,8 +350,10 @@ Tile error flags
    * - cfg_err[3]
      - a write to an unmapped address
 
-The flags are sticky until reset or a write to ERR_CLEAR. A write to
-ERR_CLEAR in the same cycle as a new error leaves the new error set.
+The flags are sticky until reset or a write to ERR_CLEAR. A flag reads 1
+from the second cycle after the beat or write that sets it, and 0 from the
+second cycle after an ERR_CLEAR write is taken. A write to ERR_CLEAR in the
+cycle of the beat or write that causes a new error leaves that error set.
 
 Tile reset
 ~~~~~~~~~~
@@ -465,21 +475,43 @@ The lanes move in rounds. A round starts in the cycle T in which lane 0
 transfers a beat. Lane k may transfer only in cycle T + k of a round, so
 ``s_raw_tready[k]`` for k > 0 is high in that one cycle, and only if tile k
 holds a credit. ``s_raw_tready[0]`` rises once every tile's credit has come
-back and stays high until lane 0 transfers. A lane that is not valid in its
-cycle waits for the next round. A beat transferred at a port is taken by its
-tile on arrival, so no beat is queued in the engine, and the one-cycle
-stagger of the lanes is restored by every round, also after a stall or a
-reset.
+back and stays high until a round starts. A beat transferred at a port is
+taken by its tile on arrival, so no beat is queued in the engine, and the
+one-cycle stagger of the lanes is restored by every round, also after a
+stall or a reset.
+
+A lane that is not valid in its cycle transfers its beat in its cycle of the
+next round, and then runs one beat behind lane 0. It catches up in a round
+that starts without lane 0. Such a round starts in cycle T when
+``s_raw_tready[0]`` has been high for 10 cycles without a round and another
+lane held a beat without ``tuser`` in cycle T - 1. In it, lane k transfers
+in T + k only if it holds a beat without ``tuser``. A ``tuser`` beat always
+waits for a round that lane 0 starts, so that no tile begins a frame ahead
+of lane 0 and misses its commit mark. A beat without ``tuser`` on lane k > 0
+is therefore transferred at most 62 cycles after it is first valid, or 86
+cycles when the round before it carried the last beat of a frame, and the
+last beats of a frame never wait for the next frame.
 
 With every lane held valid, rounds start every 53 cycles. With the front end
 sending lane k one cycle after lane k - 1 every 60 cycles, every beat is
-transferred in the cycle in which it is first valid.
+transferred in the cycle in which it is first valid, provided that the first
+round of a frame starts at least 77 cycles after the round of the previous
+frame's last beat.
 
 ``s_raw_tready`` is low while ``rst_n`` is low, while the tiles are off or
 powering up or down, and during the tile reset command. After each of these
 it rises once every tile's credit has come back. A round that is cut by one of
 these events may have transferred beats on some lanes only, so the front
-end restarts every lane with the first beat of a frame after it.
+end restarts every lane with the first beat of a frame after it, behind any
+beat that the lane still holds valid. A held beat without ``tuser`` is
+transferred in the first round after the event and dropped by its tile
+without a flag, because it comes before the tile's first ``tuser`` beat. If
+lane 0 presents no beat in the 10 cycles after ``s_raw_tready[0]`` rises,
+that round starts without lane 0 and the lanes stay in step. Otherwise the
+lane runs one beat behind lane 0 until it catches up as above, at the latest
+after the frame's last beat. A held
+``tuser`` beat starts a frame in its tile, so the front end continues that
+lane with the rest of that frame.
 
 The top forwards ``tlast`` of a ``tuser`` beat as the commit mark (see
 Register commit). A front-end beat with both ``tuser`` and ``tlast`` high
@@ -495,8 +527,11 @@ the tile, 1 + (3 - j) merge stages and the output register). Because lane k tran
 T + k of a round, no two blocks reach the output in one cycle.
 
 The output follows AXI4-Stream: a presented block stays until
-``m_rgb_tready`` is high. The downstream must hold ``m_rgb_tready`` high
-while the engine streams. A block that reaches the output register while
+``m_rgb_tready`` is high, and only ``rst_n`` withdraws it. The tile reset
+command and a rail loss clear the merge stages, whose blocks are lost, and
+the output register takes no new block while the clear lasts, but a block
+already presented stays until it is transferred, once. The downstream must
+hold ``m_rgb_tready`` high while the engine streams. A block that reaches the output register while
 the previous one is still held is dropped, counted in DROP_COUNT and flagged
 in ERROR[0]. Two blocks that meet in one merge stage, which the round
 schedule excludes, are handled in the same way: the block nearer the output
@@ -532,7 +567,9 @@ data.
 A write packet carries data bits [31:0] in its second flit and [63:32] in
 its third. A read packet carries two flits of any data, and the top
 station replaces them with bits [31:0] and [63:32] of the register read.
-Reads reach only top registers. Every flit leaves at ``ring_out_*``, so the
+Reads reach only top registers. A read with a target other than 8 leaves
+its data flits unchanged. A read cut after its first data flit still has
+that flit replaced. Every flit leaves at ``ring_out_*``, so the
 host sees each packet return.
 
 A station takes a header only from a flit marked first, and ignores flits
@@ -654,7 +691,11 @@ once. POWER, ERROR, STATUS, DROP_COUNT and TILE_ERROR live in the clk
 domain. A write reaches them through the top station's loader, and a read
 returns their value through a synchroniser, so a read that follows a write
 of the same register within eight ``ring_clk`` cycles may return the old or
-the new value. Later reads return the new value.
+the new value. Later reads return the new value. A read returns a value that
+the register held no earlier than eight ``ring_clk`` cycles before the read's
+header. Reads of TILE_RESET and of unmapped addresses return 0, bits that
+the table does not list read as 0, and writes to read-only and unmapped
+addresses are ignored.
 
 STATUS[2:0] codes the power state: 0 OFF, 1 POWER_UP, 2 ON, 3 TILE_RESET,
 4 POWER_DOWN, 5 WAIT_OFF. STATUS[3] is ``tile_pwr_ok`` as the controller
@@ -741,7 +782,8 @@ register, asserts the tile reset, stops the clock, drops ``tile_pwr_req``
 and goes to WAIT_OFF, which waits for ``tile_pwr_ok`` itself to be seen low.
 The clamps therefore stay closed when the rail returns, and the tiles are
 used again only after a new power-up, which clears the flop once the rail is
-up. The same event resets the lane rounds, the merge and the commit.
+up. The same event resets the lane rounds, the merge stages and the
+commit, and a block presented on ``m_rgb_*`` stays until it is taken.
 
 Isolation
 ~~~~~~~~~
@@ -770,20 +812,31 @@ Resets
      - the ring stations, packets in flight, SCRATCH, the ring side of
        every loader
      - every clk-domain register, the power state, the tiles and their
-       contents, the streams
+       contents, the streams, the recorded COMMIT writes and an armed commit
    * - tile reset command
-     - every tile register and pipeline, the lane rounds, the merge, the
-       commit and the tile stations' recorded COMMIT writes
-     - the weights, the power state, the top registers
+     - every tile register and pipeline, the lane rounds, the merge
+       stages, the commit and the tile stations' recorded COMMIT writes
+     - the weights, the power state, the top registers, a block presented
+       on ``m_rgb_*``
 
 A ring reset puts both sides of every loader into reset. The ring side
 leaves reset only after it has seen, through a synchroniser, that the clk
-side followed it, so both sides start empty together. A core reset resets
-only the clk side, which then discards every write that has reached it when
-the reset ends, while the ring side goes on taking writes. A write that
-arrives in the last two cycles of the core reset may still be carried
-out. Writes that
-are lost this way raise no flag, and no write is ever carried out twice. ``ring_in_ready`` is low while the ring stations
+side followed it, so both sides start empty together. A write whose third
+flit entered its station at a ``ring_clk`` edge before ``ring_rst_n`` falls
+is carried out. One whose third flit enters its station at the first edge
+after the fall may be carried out or lost, and none is carried out after
+the ring reset ends. The station of tile k takes a flit k + 1 ``ring_clk``
+cycles after the top station, so a write to every tile may reach some tiles
+only.
+
+A core reset resets only the clk side, which then discards every write
+that has reached it when the reset ends, while the ring side goes on taking
+writes. A write that arrives in the last two cycles of the core reset may
+still be carried out. Writes that are lost in either reset raise no flag,
+and no write is ever carried out twice. This includes writes that a loader
+drops as full while the clk side is in reset, also with ``clk`` stopped:
+ERROR[3] counts only writes dropped from two ``ring_clk`` cycles after the
+clk side has left its reset. ``ring_in_ready`` is low while the ring stations
 are in reset, and the first flit after it rises is read normally.
 
 Both reset ports assert at once and release through a two-flop

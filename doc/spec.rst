@@ -29,9 +29,7 @@ The top forwards eight raw lanes to the tiles, merges their blocks onto one
 AXI4-Stream, carries the configuration ring and its weight loaders, and
 sequences the tiles' switched rail. What is seen at the ports and registers
 of both levels is given in *Portumna-DMSR interface*. That manual is the
-reference for behaviour, and this specification covers the design behind
-it. The few places where the RTL departs from the manual are listed under
-Departures from the interface manual.
+reference for behaviour, and this specification covers the design behind it.
 
 Pixel timing
 ------------
@@ -495,47 +493,56 @@ T + 43 + k + j + c.
      - column j
      - credit registers c
      - c + j
-     - ready for the next round
+     - ready for the next round, tile enabled
+     - tile disabled
    * - 0
      - 0
      - 2
      - 2
      - T + 45
+     - T + 5
    * - 1
      - 1
      - 1
      - 2
      - T + 46
+     - T + 6
    * - 2
      - 2
      - 2
      - 4
      - T + 49
+     - T + 9
    * - 3
      - 3
      - 3
      - 6
      - T + 52
+     - T + 12
    * - 4
      - 0
      - 2
      - 2
      - T + 49
+     - T + 9
    * - 5
      - 1
      - 1
      - 2
      - T + 50
+     - T + 10
    * - 6
      - 2
      - 2
      - 4
      - T + 53
+     - T + 13
    * - 7
      - 3
      - 0
      - 3
      - T + 53
+     - T + 13
 
 With every lane held valid, lanes 6 and 7 pace the rounds, which start every
 53 cycles, 7 cycles inside the pixel period (``dmsr_top_tb +test=peak``
@@ -545,8 +552,22 @@ which the flow must close. For the 1 + j + c cycles between a transfer and
 the return of its credit's fall, the round logic masks that lane's credit,
 and ``s_raw_tready[0]`` rises only after a cycle without any transfer on any
 lane. A credit spent in a cycle therefore never opens the next round
-(finding V1 of *Portumna-DMSR design review*). After ``rst_n``, a power-up
-or the tile reset command the rounds start again once every credit is seen.
+(finding V1 of *Portumna-DMSR design review*). A disabled tile holds its
+credit high, so its lane is ready for the next round as soon as the mask
+ends, at T + 3 + k + j + c (T + 13 with every tile disabled). After
+``rst_n``, a power-up or the tile reset command the rounds start again once
+every credit is seen.
+
+A round also starts without lane 0, so that a lane that missed its cycle
+catches up and the last beats of a frame never wait for the next frame
+(*Portumna-DMSR interface*, Raw lanes). It starts once ``s_raw_tready[0]``
+has been high for ``CATCH_UP_WAIT`` = 10 cycles while another lane holds a
+beat without ``tuser``. The 10 cycles lie over the 7 that a 60-cycle front
+end leaves between ``s_raw_tready[0]`` rising at T + 53 and lane 0's next
+beat at T + 60, so that pattern never starts a round without lane 0. In such
+a round lane k is ready in T + k only if it held a beat without ``tuser`` in
+T + k - 1, because a ``tuser`` beat ahead of lane 0's would miss the commit
+mark of its frame.
 
 The merge is two chains. The north chain collects tiles 0 to 3 and the
 south chain tiles 4 to 7, and they meet at a final stage ahead of the
@@ -922,7 +943,7 @@ these:
 - The tile reset command holds every tile's ``rst_n`` low for 16 cycles with
   the rail and clock on. It clears the tile registers, counters and
   pipelines but not the SRAMs, so the weights survive. It also restarts the
-  lane rounds, the merge and the commit, and clears the COMMIT writes that
+  lane rounds, the merge stages and the commit, and clears the COMMIT writes that
   the stations have recorded. The host then writes the tile registers and a
   COMMIT again.
 
@@ -941,8 +962,7 @@ Power sequencing and isolation
 ------------------------------
 
 The power controller follows the state table of *Portumna-DMSR interface*
-(section Power sequence), with the departures listed under Departures from
-the interface manual. Its reset state is WAIT_OFF, so a core reset never
+(section Power sequence). Its reset state is WAIT_OFF, so a core reset never
 requests the rail again before it has fallen, and a rail loss also ends in
 WAIT_OFF with POWER cleared, so the clamps reopen only through a new
 power-up.
@@ -982,7 +1002,7 @@ the clamps therefore never carries a change into a top register.
 
 Once ``rail_good`` falls, the controller closes its clamp register, drops
 the tile run flag, the clock enable and ``tile_pwr_req``, and resets the
-lane rounds, the merge and the commit. Two cycles later the tile reset
+lane rounds, the merge stages and the commit. Two cycles later the tile reset
 copies fall, and from then on the loaders drop the writes that wait for the
 tiles, each with ERROR[2]. WAIT_OFF waits for ``rail_up`` to fall, because
 after a short pulse the PMIC may still hold the rail, and a new request
@@ -1784,30 +1804,6 @@ or resized cells; its route of 779 nets converged to 0 markers in 6,075 s
 for the stage. Routed, sign-off found setup -77.2 ps and hold -104.2 ps at
 FF, because the rerouted clock nets came out other than estimated.
 
-Departures from the interface manual
-------------------------------------
-
-The RTL departs from *Portumna-DMSR interface* in these cases, which are
-open:
-
-- A POWER write of 0 in POWER_UP before ``tile_pwr_ok`` has been seen high
-  ends the power-up at once. The controller drops ``tile_pwr_req`` and goes
-  to WAIT_OFF. The manual lets the power-up finish and then powers down.
-- Only ``rst_n``, the tile reset command and a rail loss clear an armed
-  commit and the COMMIT writes that the stations have recorded. Both survive
-  a power-down and the next power-up, so registers written after that
-  power-up without a COMMIT are loaded at the first frame if a COMMIT was
-  armed before the power-down.
-- The clamp and reset copies delay the clamps and the tile resets by 2
-  cycles against the clock enable. In POWER_UP the clamps therefore open 18
-  cycles after the clock enable rises, and in POWER_DOWN the clock stops 2
-  cycles after the clamps close, where the manual gives 16 and 4 cycles.
-  Neither is seen at the engine's ports.
-- A write whose FIFO pointer is still in the clk-side synchroniser of a
-  loader when a core reset ends (about 2 clk cycles) is carried out,
-  although the manual discards every write that is in the loader when the
-  reset ends.
-
 Verification
 ------------
 
@@ -2044,6 +2040,26 @@ in the run record.
      - Setup failed by 186.2 ps at SS in run 014 on the path from
        ``u_station_7/u_loader/write_dropped`` to ``write_dropped_any``, one
        register that collected all eight stations across the die.
+   * - A round of the lanes also starts without lane 0, once
+       ``s_raw_tready[0]`` has been high for 10 cycles while another lane
+       holds a beat without ``tuser`` (dmsr_lane_forward).
+     - A lane that missed its cycle stayed one beat behind lane 0, and its
+       last beat of a frame waited for the next frame (``dmsr_top_tb``
+       runs ``lane_late`` and ``lane_held``).
+   * - The tile reset command and a rail loss no longer clear the output
+       register (dmsr_merge).
+     - A presented block was withdrawn without a transfer (``dmsr_top_tb``
+       run ``out_hold``).
+   * - A weight write in the cycle after the commit beat is judged by the
+       committed ENABLE (dmsr_tile_regs).
+     - The write was judged by the ENABLE before the commit
+       (``dmsr_tile_tb`` run ``commit_weight``).
+   * - The ring side of the overflow flag is held in reset while the clk
+       side is, through a reset synchroniser on ``ring_clk``
+       (dmsr_event_sync, dmsr_top).
+     - A loader that filled while ``clk`` was stopped in a core reset set
+       ERROR[3] and ``irq`` after the reset (``dmsr_top_tb`` run
+       ``reset_clk_stop``).
 
 Release
 -------
