@@ -229,16 +229,22 @@ check-channels: top-floorplan
 	openroad -exit -no_init -no_splash -threads 4 scripts/check_channels.tcl
 
 clock-report: tile-eco top-eco
+	status=0; \
 	for corner in slow fast; do \
-		CLOCK_LEVEL=dmsr_tile CLOCK_CORNER=$$corner CLOCK_DB=$(BUILD)/dmsr_tile/final.odb \
-			openroad -exit -no_init -no_splash -threads 4 scripts/clock_report.tcl || exit 1; \
-		CLOCK_LEVEL=dmsr_top CLOCK_CORNER=$$corner CLOCK_DB=$(BUILD)/dmsr_top/final.odb \
-			openroad -exit -no_init -no_splash -threads 4 scripts/clock_report.tcl || exit 1; \
-	done
+		for level in dmsr_tile dmsr_top; do \
+			CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_DB=$(BUILD)/$$level/final.odb \
+				openroad -exit -no_init -no_splash -threads 4 scripts/clock_report.tcl || status=1; \
+		done; \
+	done; \
+	exit $$status
 
 flat-timing: tile-eco top-eco
-	for corner in slow fast; do FLAT_CORNER=$$corner FLAT_TILE_DB=$(BUILD)/dmsr_tile/final.odb FLAT_TOP_DB=$(BUILD)/dmsr_top/final.odb \
-		sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl || exit 1; done
+	status=0; \
+	for corner in slow fast; do \
+		FLAT_CORNER=$$corner FLAT_TILE_DB=$(BUILD)/dmsr_tile/final.odb FLAT_TOP_DB=$(BUILD)/dmsr_top/final.odb \
+			sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl || status=1; \
+	done; \
+	exit $$status
 
 # the top timed with the tile's views, as sign-off times it, against the flat top on the worst
 # endpoints: setup at slow and hold at fast, each model in a session of its own
@@ -300,8 +306,9 @@ signoff-levels:
 	signoff run signoff/dmsr_top.toml -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	exit $$status
 
+# CI passes the tile's aspect, whose miss stands in signoff/pending; make check-floorplan fails on it
 ci-flow: tile-globalplace
-	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	FLOORPLAN_LISTED=aspect openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 check-floorplan:
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl

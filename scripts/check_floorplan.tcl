@@ -1,15 +1,33 @@
 set failures 0
+
+# FLOORPLAN_LISTED names items whose miss stands in signoff/pending: such a miss is printed but not
+# counted, and a listed item that passes or is never judged fails, so that the listing is removed
+set listed [expr {[info exists ::env(FLOORPLAN_LISTED)] ? $::env(FLOORPLAN_LISTED) : {}}]
+set missed {}
 proc result {name passed figure} {
+    if {!$passed && $name in $::listed} {
+        puts [format "%-4s %-22s %s (listed in signoff/pending)" miss $name $figure]
+        lappend ::missed $name
+        return
+    }
     puts [format "%-4s %-22s %s" [expr {$passed ? "ok" : "FAIL"}] $name $figure]
     if {!$passed} { incr ::failures }
 }
 
 proc finish {} {
+    foreach name $::listed {
+        if {$name ni $::missed} {
+            puts [format "%-4s %-22s %s" FAIL $name "listed as a miss, but it was not missed"]
+            incr ::failures
+        }
+    }
     if {$::failures} {
         puts "check_floorplan: $::failures failed"
         exit 1
     }
-    puts "check_floorplan: all passed"
+    set scope [expr {[info exists ::env(FLOORPLAN_OUTLINE_ONLY)] ? " (utilisation and aspect only)" : ""}]
+    set misses [expr {[llength $::missed] ? ", listed misses: [join $::missed {, }]" : ""}]
+    puts "check_floorplan: all passed$scope$misses"
     exit 0
 }
 
@@ -47,8 +65,27 @@ if {![file exists $database]} {
 }
 read_db $database
 set block [ord::get_db_block]
-set routed [expr {[file tail $database] in {final.odb 6_final.odb}}]
 puts "database $database"
+
+# stage, from what the database holds
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set unplaced 0
+set tree 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} { incr unplaced }
+    # clock tree buffers, as the tree builder names them
+    if {[string match clkbuf_* [$inst getName]]} { incr tree }
+}
+# cells count once detailed placement has made them legal; before that the placement blockages hold
+# the halo for the placer
+set legal [expr {![catch {tee -quiet -variable placement_report {check_placement}}] && [string trim $placement_report] eq ""}]
+set stage [expr {$routed ? "routed" : $unplaced ? "unplaced" : $tree ? "clock tree" : $legal ? "placed" : "global placement"}]
 
 proc um {value} { ord::dbu_to_microns $value }
 set core [$block getCoreArea]
@@ -71,16 +108,37 @@ foreach inst [$block getInsts] {
     if {![$master isBlock]} { incr placed_cells }
 }
 set utilisation [expr {100.0 * $area / ($core_width * $core_height)}]
-set figure [format "%.2f%% of %.0f um2 (%d cells and taps, target 53 +/- 0.5)" $utilisation [expr {$core_width * $core_height}] $placed_cells]
-if {$routed} {
-    result utilisation [expr {abs($utilisation - 53.0) <= 0.5}] $figure
+set core_area [expr {$core_width * $core_height}]
+set figure [format "%.2f%% of %.0f um2 (%d cells and taps" $utilisation $core_area $placed_cells]
+# Before routing the tile is held to a band from which it ends routed within 53 +/- 0.5, by the cell
+# area in um2 that run 032's tile gained from that stage to routing: it read 51.25% after global
+# placement and after detailed placement, 53.05% with its clock tree and 53.12% routed (53.13% after
+# its ECO).
+# That tile repaired hold to a 10 ps margin (HOLD_SLACK_MARGIN). Hold buffers come with the clock
+# tree, so another margin needs figures of its own, since run 027's 20 ps grew 1.31 points more from
+# the same placement.
+set growth {"global placement" 320.9 placed 320.2 "clock tree" 12.4}
+if {$stage eq "routed"} {
+    result utilisation [expr {abs($utilisation - 53.0) <= 0.5}] "$figure, routed, target 53 +/- 0.5)"
+} elseif {[dict exists $growth $stage]} {
+    set points [expr {100.0 * [dict get $growth $stage] / $core_area}]
+    set low [expr {52.5 - $points}]
+    set high [expr {53.5 - $points}]
+    result utilisation [expr {$utilisation >= $low && $utilisation <= $high}] [format \
+        "%s, %s, band %.2f to %.2f from run 032's growth of +%.2f to 53 +/- 0.5 routed at 10 ps hold margin)" \
+        $figure $stage $low $high $points]
 } else {
-    result utilisation 1 "$figure, placed, judged on the routed tile"
+    result utilisation 0 "$figure, $unplaced instances unplaced, so no band applies)"
 }
 
-# outline
-set aspect [expr {$core_width / $core_height}]
-result aspect [expr {abs($aspect - 1.6) <= 0.016}] [format "%.3f:1, %.2f x %.2f um, long side east-west" $aspect $core_width $core_height]
+# outline: the die, long side east-west
+set die_width [expr {[um [$die xMax]] - [um [$die xMin]]}]
+set die_height [expr {[um [$die yMax]] - [um [$die yMin]]}]
+set aspect [expr {$die_width / $die_height}]
+result aspect [expr {abs($aspect - 1.6) <= 0.016}] [format "%.3f:1 (1.6 +/- 0.016), die %.3f x %.3f um, long side east-west" $aspect $die_width $die_height]
+
+# the self-test judges the outline alone, on databases without the tile's macros, pins and chains
+if {[info exists ::env(FLOORPLAN_OUTLINE_ONLY)]} finish
 
 # macros
 set macros {}
@@ -130,9 +188,6 @@ result "south strip" [expr {$strip >= 10.0}] [format "%.2f um below the macro co
 # keep-outs: the flow's halo, no cell inside it, and no row narrower than 14 um
 set halo_x [setting MACRO_ROWS_HALO_X]
 set halo_y [setting MACRO_ROWS_HALO_Y]
-# cells count once detailed placement has made them legal; before that the placement blockages hold
-# the halo for the placer
-set legal [expr {![catch {tee -quiet -variable placement_report {check_placement}}] && [string trim $placement_report] eq ""}]
 set intruders 0
 set uncovered 0
 foreach macro $macros {

@@ -140,6 +140,45 @@ expect channels-seven fail '^FAIL tiles +7 instances of dmsr_tile' \
 expect channels-missing fail '^FAIL input +cannot read' \
     env CHANNELS_DB=$cases/channels/absent.odb $openroad scripts/check_channels.tcl
 
+# tile utilisation and outline, on databases of macros and cells alone
+mkdir -p "$log/floorplan"
+new_outline=("170.640 106.920" "2.160 2.160 168.480 104.760")
+old_outline=("169.344 108.000" "2.160 2.160 167.184 105.840")
+floorplan_case() {
+    local name=$1 stage=$2 utilisation=$3 die=$4 core=$5
+    expect floorplan-case-$name pass '^floorplan case: ' env CASE_DB=$log/floorplan/$name.odb CASE_STAGE=$stage \
+        CASE_UTILISATION=$utilisation CASE_DIE="$die" CASE_CORE="$core" $openroad $cases/floorplan/case.tcl
+}
+floorplan="env FLOORPLAN_OUTLINE_ONLY=1"
+floorplan_case routed routed 53.0 "${new_outline[@]}"
+expect floorplan-routed pass '^ok +utilisation +53\.0[0-9]% of 17064 um2 .*routed, target 53' \
+    $floorplan FLOORPLAN_DB=$log/floorplan/routed.odb $openroad scripts/check_floorplan.tcl
+expect floorplan-aspect pass '^ok +aspect +1\.596:1 .*die 170\.640 x 106\.920 um' \
+    $floorplan FLOORPLAN_DB=$log/floorplan/routed.odb $openroad scripts/check_floorplan.tcl
+floorplan_case routed_high routed 54.44 "${new_outline[@]}"
+expect floorplan-routed-high fail '^FAIL utilisation +54\.4[0-9]% of 17064 um2 .*routed, target 53' \
+    $floorplan FLOORPLAN_DB=$log/floorplan/routed_high.odb $openroad scripts/check_floorplan.tcl
+# a die of 1.568:1, whose core reads 1.592:1
+floorplan_case old_outline routed 53.0 "${old_outline[@]}"
+expect floorplan-aspect-old fail '^FAIL aspect +1\.568:1 .*die 169\.344 x 108\.000 um' \
+    $floorplan FLOORPLAN_DB=$log/floorplan/old_outline.odb $openroad scripts/check_floorplan.tcl
+floorplan_case placed global 51.12 "${new_outline[@]}"
+expect floorplan-placed pass '^ok +utilisation +51\.12% of 17064 um2 .*global placement, band 50\.6[0-9] to 51\.6[0-9] from run 032' \
+    $floorplan FLOORPLAN_DB=$log/floorplan/placed.odb $openroad scripts/check_floorplan.tcl
+# placed area that run 032's growth takes to run 027's routed 54.44%
+floorplan_case placed_high global 52.56 "${new_outline[@]}"
+expect floorplan-placed-high fail '^FAIL utilisation +52\.56% of 17064 um2 .*global placement, band 50\.6[0-9] to 51\.6[0-9] from run 032' \
+    $floorplan FLOORPLAN_DB=$log/floorplan/placed_high.odb $openroad scripts/check_floorplan.tcl
+floorplan_case placed_low global 50.12 "${new_outline[@]}"
+expect floorplan-placed-low fail '^FAIL utilisation +50\.12% of 17064 um2 .*global placement, band' \
+    $floorplan FLOORPLAN_DB=$log/floorplan/placed_low.odb $openroad scripts/check_floorplan.tcl
+expect floorplan-listed pass '^miss +aspect +1\.568:1 .*\(listed in signoff/pending\)' \
+    $floorplan FLOORPLAN_LISTED=aspect FLOORPLAN_DB=$log/floorplan/old_outline.odb $openroad scripts/check_floorplan.tcl
+expect floorplan-listed-met fail '^FAIL aspect +listed as a miss, but it was not missed' \
+    $floorplan FLOORPLAN_LISTED=aspect FLOORPLAN_DB=$log/floorplan/routed.odb $openroad scripts/check_floorplan.tcl
+expect floorplan-missing fail '^FAIL database +.*absent\.odb is missing' \
+    $floorplan FLOORPLAN_DB=$cases/floorplan/absent.odb $openroad scripts/check_floorplan.tcl
+
 # flat timing
 mkdir -p "$log/flat"
 for level in dmsr_tile dmsr_top; do
@@ -154,7 +193,11 @@ mkdir -p "$log/flat/partial"
 cp "$log/flat/dmsr_tile.v" "$log/flat/dmsr_tile.spef" "$log/flat/dmsr_top.v" "$log/flat/partial/"
 awk '/^\*D_NET/ { nets++ } nets < 2' "$log/flat/dmsr_top.spef" > "$log/flat/partial/dmsr_top.spef"
 expect flat-unannotated fail '^FAIL [0-9]+ drivers without parasitics' $flat FLAT_INPUTS=$log/flat/partial $sta
-expect flat-setup fail '^FAIL setup slack -[0-9.]+ ps' $flat FLAT_SDC=$cases/flat/short_period.sdc $sta
+expect flat-setup fail '^FAIL setup slack -[0-9.]+ ps at the slow corner' $flat FLAT_SDC=$cases/flat/short_period.sdc $sta
+expect flat-hold-fast fail '^FAIL hold slack -[0-9.]+ ps at the fast corner' $flat FLAT_CORNER=fast FLAT_SDC=$cases/flat/long_hold.sdc $sta
+# make's goal times both corners, and fails when one fails: this period misses setup at slow alone
+expect flat-make fail '^flat_timing fast: PASS' env FLAT_INPUTS=$log/flat FLAT_SDC=$cases/flat/slow_setup.sdc \
+    make --no-print-directory -o tile-eco -o top-eco flat-timing
 expect flat-unrouted fail '^FAIL writing the dmsr_top netlist and parasitics failed' \
     $flat FLAT_TOP_DB=$log/flat/dmsr_top.placed.odb FLAT_BUILD=$log/flat/unrouted $sta
 expect flat-unextracted fail '^FAIL no parasitics for u_tile_7' $flat FLAT_INPUTS=$cases/flat/good $sta
@@ -205,6 +248,8 @@ done
 clocks="env CLOCK_DB=$log/clocks/dmsr_tile.odb"
 expect clocks-tile pass '^clock_report dmsr_tile slow: PASS \(clk mean [0-9.]+ ps' \
     $clocks CLOCK_SDC=$cases/clocks/func.sdc $openroad scripts/clock_report.tcl
+expect clocks-tile-fast pass '^clk +fast +[0-9]+ +[0-9.]+ +[0-9.]+ +[0-9.]+ +[0-9.]+$' \
+    $clocks CLOCK_CORNER=fast CLOCK_SDC=$cases/clocks/func.sdc $openroad scripts/clock_report.tcl
 expect clocks-no-sinks fail '^FAIL clock ring_clk reaches no register' \
     $clocks CLOCK_SDC=$cases/clocks/no_sinks.sdc $openroad scripts/clock_report.tcl
 expect clocks-missing fail '^FAIL no clock clk in' \
@@ -214,7 +259,7 @@ expect clocks-unrouted fail '^FAIL .*dmsr_tile\.placed\.odb has no routed nets t
 expect clocks-unannotated fail '^FAIL 5 drivers without parasitics, first clk' \
     $clocks CLOCK_SDC=$cases/clocks/func.sdc CLOCK_SPEF=$cases/clocks/input_only.spef $openroad scripts/clock_report.tcl
 top="env CLOCK_LEVEL=dmsr_top CLOCK_DB=$log/clocks/dmsr_top.odb CLOCK_SDC=$cases/clocks/top/func.sdc"
-expect clocks-top pass 'tile registers against the mean of the top.s clk registers: \+25[0-9]\.[0-9] to \+25[0-9]\.[0-9] ps' \
+expect clocks-top pass 'tile registers against the mean of the top.s clk registers: \+25[0-9]\.[0-9] to \+25[0-9]\.[0-9] ps at the slow corner' \
     $top CLOCK_VIEW=$cases/clocks/top/dmsr_tile_slow.lib $openroad scripts/clock_report.tcl
 expect clocks-top-view fail '^FAIL .*dmsr_tile_placed\.lib gives no clock insertion for clk' \
     $top CLOCK_VIEW=$cases/clocks/top/dmsr_tile_placed.lib $openroad scripts/clock_report.tcl

@@ -164,7 +164,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_masters [[$inst getMaster] getName] }
 }
 set macro_masters [lsort -unique $macro_masters]
-puts [format "%-9s %7s %9s %9s %9s %9s" clock sinks "min ps" "max ps" "mean ps" "skew ps"]
+puts [format "%-9s %-6s %7s %9s %9s %9s %9s" clock corner sinks "min ps" "max ps" "mean ps" "skew ps"]
 set means {}
 set summary {}
 foreach name [lsort -unique [concat $clocks [lmap clock [all_clocks] { get_name $clock }]]] {
@@ -188,7 +188,7 @@ foreach name [lsort -unique [concat $clocks [lmap clock [all_clocks] { get_name 
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     dict set means $name $mean
     lappend summary [format "%s mean %.1f ps, skew %.1f ps" $name $mean [expr {$high - $low}]]
-    puts [format "%-9s %7d %9.1f %9.1f %9.1f %9.1f" $name [llength $times] $low $high $mean [expr {$high - $low}]]
+    puts [format "%-9s %-6s %7d %9.1f %9.1f %9.1f %9.1f" $name $corner [llength $times] $low $high $mean [expr {$high - $low}]]
 }
 
 # macro clock pins: the SRAMs, and at the top each tile with its own insertion from its view
@@ -215,10 +215,10 @@ if {$level eq "dmsr_top"} {
         set tile_insertion {}
     } else {
         set inside [expr {([dict get $tile_insertion min] + [dict get $tile_insertion max]) / 2.0}]
-        puts [format "tile insertion from %s: %.1f to %.1f ps, %.1f ps midway" $view [dict get $tile_insertion min] [dict get $tile_insertion max] $inside]
+        puts [format "tile insertion at the %s corner from %s: %.1f to %.1f ps, %.1f ps midway" $corner $view [dict get $tile_insertion min] [dict get $tile_insertion max] $inside]
     }
 }
-if {[llength $macro_masters]} { puts [format "%-44s %-16s %9s %9s" "macro" "master" "clock ps" "sinks ps"] }
+if {[llength $macro_masters]} { puts [format "%-44s %-16s %-6s %9s %9s" "macro" "master" corner "clock ps" "sinks ps"] }
 set tile_registers {}
 set tiles 0
 foreach cell [get_cells -hierarchical -quiet *] {
@@ -237,13 +237,13 @@ foreach cell [get_cells -hierarchical -quiet *] {
         set registers [format %.1f [expr {$time + $inside}]]
         lappend tile_registers $registers
     }
-    puts [format "%-44s %-16s %9.1f %9s" $name $master $time $registers]
+    puts [format "%-44s %-16s %-6s %9.1f %9s" $name $master $corner $time $registers]
 }
 if {$level eq "dmsr_top" && $tiles != 8} { fail "$tiles tiles with a clock arrival, not 8" }
 if {[llength $tile_registers] && [dict exists $means clk]} {
     set top_mean [dict get $means clk]
-    puts [format "tile registers against the mean of the top's clk registers: %+.1f to %+.1f ps (estimate from the tile's view)" \
-        [expr {[tcl::mathfunc::min {*}$tile_registers] - $top_mean}] [expr {[tcl::mathfunc::max {*}$tile_registers] - $top_mean}]]
+    puts [format "tile registers against the mean of the top's clk registers: %+.1f to %+.1f ps at the %s corner (estimate from the tile's view)" \
+        [expr {[tcl::mathfunc::min {*}$tile_registers] - $top_mean}] [expr {[tcl::mathfunc::max {*}$tile_registers] - $top_mean}] $corner]
 }
 
 finish [join $summary {; }]

@@ -201,14 +201,14 @@ set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
-puts [format "%-6s %10s %12s" check "WNS ps" "TNS ps"]
-puts [format "%-6s %10.1f %12.1f" setup $setup_wns $setup_tns]
-puts [format "%-6s %10.1f %12.1f" hold $hold_wns $hold_tns]
+puts [format "%-6s %-6s %10s %12s" check corner "WNS ps" "TNS ps"]
+puts [format "%-6s %-6s %10.1f %12.1f" setup $corner $setup_wns $setup_tns]
+puts [format "%-6s %-6s %10.1f %12.1f" hold $corner $hold_wns $hold_tns]
 foreach {check wns} [list setup $setup_wns hold $hold_wns] {
     if {$wns > 1e30} {
         fail "no $check check is timed"
     } elseif {$wns < 0} {
-        fail [format "%s slack %.1f ps" $check $wns]
+        fail [format "%s slack %.1f ps at the %s corner" $check $wns $corner]
     }
 }
 
@@ -217,7 +217,7 @@ set into [get_pins -of_objects [get_cells $tiles] -filter "direction == input"]
 set out_of [get_pins -of_objects [get_cells $tiles] -filter "direction == output"]
 foreach {check delay} {setup max hold min} {
     foreach {label pins} [list "into the tiles" $into "out of the tiles" $out_of] {
-        puts "\nworst $check paths $label"
+        puts "\nworst $check paths $label at the $corner corner"
         report_checks -path_delay $delay -through $pins -group_path_count 10 -endpoint_path_count 1 -format end
         report_checks -path_delay $delay -through $pins -format full_clock_expanded -digits 1
     }
@@ -245,9 +245,9 @@ set registers [all_registers -clock_pins -clock $clock]
 set top_pins [lmap pin $registers { expr {[string match u_tile_*/* [get_full_name $pin]] ? [continue] : $pin} }]
 set top_spread [spread $top_pins]
 if {![llength $top_spread]} { fail "clk reaches none of the top's registers" }
-puts "\nclock insertion of clk in ps (midway between early and late arrival)"
-puts [format "%-12s %9s %9s %9s %9s %9s %7s" point "clk pin" min max mean "in tile" sinks]
-puts [format "%-12s %9s %9.1f %9.1f %9.1f %9s %7d" dmsr_top - {*}[lrange $top_spread 0 2] - [lindex $top_spread 3]]
+puts "\nclock insertion of clk in ps at the $corner corner (midway between early and late arrival)"
+puts [format "%-12s %-6s %9s %9s %9s %9s %9s %7s" point corner "clk pin" min max mean "in tile" sinks]
+puts [format "%-12s %-6s %9s %9.1f %9.1f %9.1f %9s %7d" dmsr_top $corner - {*}[lrange $top_spread 0 2] - [lindex $top_spread 3]]
 set tile_means {}
 foreach tile $tiles {
     set entry [lmap pin [get_pins -quiet -of_objects [get_nets -quiet $tile/clk]] {
@@ -261,14 +261,14 @@ foreach tile $tiles {
     }
     set clk_pin [lindex $pin_spread 2]
     lappend tile_means [lindex $tile_spread 2]
-    puts [format "%-12s %9.1f %9.1f %9.1f %9.1f %9.1f %7d" $tile $clk_pin {*}[lrange $tile_spread 0 2] \
+    puts [format "%-12s %-6s %9.1f %9.1f %9.1f %9.1f %9.1f %7d" $tile $corner $clk_pin {*}[lrange $tile_spread 0 2] \
         [expr {[lindex $tile_spread 2] - $clk_pin}] [lindex $tile_spread 3]]
 }
 if {[llength $tile_means] && [llength $top_spread]} {
     set tile_mean [expr {[tcl::mathop::+ {*}$tile_means] / [llength $tile_means]}]
-    puts [format "the tiles' registers are clocked %.1f ps %s the top's on average, %.1f to %.1f ps by tile" \
+    puts [format "the tiles' registers are clocked %.1f ps %s the top's on average, %.1f to %.1f ps by tile, at the %s corner" \
         [expr {abs($tile_mean - [lindex $top_spread 2])}] [expr {$tile_mean >= [lindex $top_spread 2] ? "after" : "before"}] \
-        [expr {[tcl::mathfunc::min {*}$tile_means] - [lindex $top_spread 2]}] [expr {[tcl::mathfunc::max {*}$tile_means] - [lindex $top_spread 2]}]]
+        [expr {[tcl::mathfunc::min {*}$tile_means] - [lindex $top_spread 2]}] [expr {[tcl::mathfunc::max {*}$tile_means] - [lindex $top_spread 2]}] $corner]
 }
 
 finish
