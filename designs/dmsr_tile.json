@@ -48,7 +48,8 @@
       "+test=commit",
       "+test=reset",
       "+test=errors",
-      "+test=disabled"
+      "+test=disabled",
+      "+test=commit_weight"
     ]
   },
   "spec": "doc/spec.rst",

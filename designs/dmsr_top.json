@@ -66,16 +66,16 @@
     "plusargs": [
       "+test=workload",
       "+test=peak",
-      "+test=stagger",
+      "+test=stagger,lane_late",
       "+test=commit",
-      "+test=rst_n",
+      "+test=rst_n,reset_clk_stop",
       "+test=ring_reset",
       "+test=pulses",
       "+test=power",
-      "+test=rail_loss",
+      "+test=rail_loss,lane_held",
       "+test=rail_glitch",
       "+test=tile_reset",
-      "+test=errors"
+      "+test=errors,out_hold"
     ]
   },
   "spec": "doc/spec.rst",

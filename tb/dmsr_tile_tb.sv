@@ -75,6 +75,7 @@ module dmsr_tile_tb;
   int block_count = 0;
   int second_frame = 0;
   int second_block = 0;
+  int weight_line = -1;
 
   // sequence controls, written on the falling edge
   int stream_on = 0;
@@ -101,6 +102,8 @@ module dmsr_tile_tb;
   int latency_max = 0;
   int write_took = 0;
   int write_tries = 0;
+  int write_cycle = -1;
+  logic [3:0] error_reported = '0;
   int first_cycle_credit = 0;
   int reset_age = 0;
   logic reset_seen = 1'b0;
@@ -218,8 +221,9 @@ module dmsr_tile_tb;
     end else if (reset_seen) begin
       if (reset_age > 0 && cfg_ready !== 1'b1)
         fail("cfg_ready low out of reset");
-      if ((cfg_err & ~error_allowed) != 0)
+      if ((cfg_err & ~error_allowed) != 0 && cfg_err != error_reported)
         fail($sformatf("unexpected cfg_err %b", cfg_err));
+      error_reported = (cfg_err & ~error_allowed) != 0 ? cfg_err : 4'b0000;
 
       // credit
       if (cycle <= credit_low_until && s_raw_tready)
@@ -271,6 +275,7 @@ module dmsr_tile_tb;
       // configuration
       if (cfg_valid && cfg_ready) begin
         write_took = 1;
+        write_cycle = cycle;
         if (cfg_addr == address_enable)
           staged_enable = cfg_wdata[0];
       end
@@ -721,6 +726,87 @@ module dmsr_tile_tb;
       fail("blocks missing from a tile enabled in the cycle before the mark");
   endtask
 
+
+  // The marked tuser beat of slot 0 is taken in cycle c and a write in cycle c + delay. The beat
+  // starts a stream that ends at slot last.
+  task automatic commit_and_write(input int delay, input logic [11:0] address, input logic [63:0] data,
+                                  input int last);
+    while (stream_on != 0 || credit_run < credit_lead)
+      @(negedge clk);
+    slot = 0;
+    stream_last = last;
+    block_next = 0;
+    pace = 0;
+    release_at = cycle + 1;
+    stream_on = 1;
+    repeat (1 + delay) @(negedge clk);
+    write(address, data);
+    if (slot == 0 || write_cycle != take_time[0] + delay)
+      fail($sformatf("bench took the commit beat in cycle %0d and the write in cycle %0d", take_time[0], write_cycle));
+  endtask
+
+  // One weight word is written around a commit that changes ENABLE. From the cycle after the commit
+  // beat the committed ENABLE decides, and in its cycle the ENABLE before it. The values are chosen
+  // so that the word is right afterwards only if the write had the expected outcome, which a whole
+  // frame then shows.
+  task automatic weight_at_commit(input bit enabling, input int delay);
+    logic [63:0] right;
+    logic [63:0] spoilt;
+    bit taken;
+    right = writes[weight_line][63:0];
+    spoilt = ~right;
+    taken = enabling ? delay == 0 : delay != 0;
+    reset_tile(8);
+    write(address_weight, taken ? spoilt : right);
+    load(0, 1);
+    if (enabling) begin
+      error_allowed = taken ? 4'b0000 : 4'b0100;
+      commit_and_write(delay, address_weight, taken ? right : spoilt, beat_count - 1);
+      expect_error(error_allowed);
+      finish_stream();
+    end else begin
+      // enabled by a lone tuser beat, then ENABLE = 0 staged for the next mark
+      stream(0, 0, 0, 0);
+      write(address_enable, 64'h0);
+      error_allowed = taken ? 4'b0010 : 4'b0110;
+      commit_and_write(delay, address_weight, taken ? right : spoilt, 0);
+      finish_stream();
+      wait_cycles(8);
+      if (cfg_err[2] == taken)
+        fail($sformatf("cfg_err[2] %b after a weight write %0d cycles after a commit that disabled the tile", cfg_err[2], delay));
+      write(address_clear, 64'h0);
+      write(address_enable, 64'h1);
+      wait_cycles(4);
+      error_allowed = 4'b0010;
+      stream(0, beat_count - 1, 0, 0);
+    end
+    drain();
+    if (block_next != block_count)
+      fail($sformatf("%0d of %0d blocks after a weight write %0d cycles after the commit", block_next, block_count, delay));
+    write(address_clear, 64'h0);
+    wait_cycles(4);
+    error_allowed = 4'b0000;
+  endtask
+
+  task automatic run_commit_weight();
+    logic [7:0] chosen;
+    lane = 7;
+    load_case("short");
+    cycle_limit = 8 * beat_count * 45 + 100000;
+    weight_line = -1;
+    for (int i = 0; i < write_count; i++)
+      if (weight_line < 0 && for_tile(writes[i]) && writes[i][75:64] == address_weight)
+        weight_line = i;
+    if (weight_line < 0)
+      fail("case writes no weight word 0");
+    bring_up();
+    chosen = 8'h3f;
+    void'($value$plusargs("weight_cases=%h", chosen));
+    for (int i = 0; i < 6; i++)
+      if (chosen[i])
+        weight_at_commit(i < 3, i % 3 == 2 ? 0 : i % 3 + 1);
+  endtask
+
   initial begin
     for (int i = 0; i < beat_max; i++)
       take_time[i] = 0;
@@ -742,6 +828,8 @@ module dmsr_tile_tb;
       run_errors();
     else if (test == "disabled")
       run_disabled();
+    else if (test == "commit_weight")
+      run_commit_weight();
     else
       fail({"unknown test ", test});
     finish();

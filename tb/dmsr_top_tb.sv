@@ -133,6 +133,13 @@ module dmsr_top_tb;
   logic [7:0] lane_mask = '1;
   logic [7:0] block_mask = '1;
   logic [7:0] paced_lanes = '0;
+  logic [7:0] eager_lanes = '0;
+  logic [7:0] restart_lanes = '0;
+  int wait_bound = 0;
+  int late_lane = -1;
+  int late_slot = -1;
+  int late_rise = 0;
+  int lane_resume [tiles];
 
   // bench state, written on the rising edge (lane_slot and block_next also by the sequence while idle)
   int cycle = 0;
@@ -143,6 +150,9 @@ module dmsr_top_tb;
   int valid_since [tiles];
   int lane_last_time [tiles];
   logic [7:0] lane_waiting = '0;
+  int lane_age [tiles];
+  logic [7:0] age_reported = '0;
+  int handshakes = 0;
   int slot_release [0:beat_max-1];
   int release_id [0:beat_max-1];
   int lane0_time [0:beat_max-1];
@@ -154,9 +164,14 @@ module dmsr_top_tb;
   logic held = 1'b0;
   logic [132:0] held_word = '0;
   logic [7:0] ready_previous = '0;
+  int ready0_run = 0;
+  logic [7:0] plain_last = '0;
+  logic [7:0] plain_before = '0;
+  logic round_without_lane0 = 1'b0;
   logic request_previous = 1'b0;
   logic rail_low_seen = 1'b0;
   logic rail_ok_previous = 1'b0;
+  logic irq_reported = 1'b0;
   int rail_fall_cycle = -1;
   int reset_cycles = 0;
   int core_quiet = 0;
@@ -266,8 +281,8 @@ module dmsr_top_tb;
       logic present;
       int index;
       index = lane_slot[k];
-      present = stream_on != 0 && index <= stream_last && lane_mask[k];
-      if (present && pace != 0)
+      present = stream_on != 0 && index <= stream_last && lane_mask[k] && cycle >= lane_resume[k];
+      if (present && pace != 0 && !eager_lanes[k])
         present = release_id[index] == stream_id && cycle >= slot_release[index] + k;
       fields = present ? beats[index][20 * k +: 20] : 20'h0;
       s_raw_tvalid[k] = present;
@@ -304,14 +319,43 @@ module dmsr_top_tb;
       core_quiet = core_quiet - 1;
     end
 
+    // A fall of s_raw_tready[0] without a transfer on lane 0 ends a round that started without lane 0
+    // in the previous cycle T. It needs s_raw_tready[0] high for 10 cycles before T and a beat
+    // without tuser held on another lane in T - 1.
+    if (ready_previous[0] && !s_raw_tready[0] && rst_n) begin
+      if (ready0_run >= 11 && plain_before[7:1] != 0) begin
+        round_start = cycle - 1;
+        round_without_lane0 = 1'b1;
+      end else if (core_reset_seen && steady != 0) begin
+        fail("s_raw_tready[0] fell without a round");
+      end
+    end
+
     if (core_reset_seen) begin
       if (!tile_pwr_req && s_raw_tready != 0)
         fail("s_raw_tready high with the rail off");
       for (int k = 1; k < tiles; k++)
         if (s_raw_tready[k] && cycle != round_start + k)
           fail($sformatf("s_raw_tready[%0d] high outside its round cycle", k));
-      if (steady != 0 && ready_previous[0] && !s_raw_tready[0])
-        fail("s_raw_tready[0] fell before lane 0 transferred");
+    end
+
+    if ($countones(s_raw_tvalid & s_raw_tready) > 1)
+      fail($sformatf("lanes %b transferred in one cycle", s_raw_tvalid & s_raw_tready));
+    if (m_rgb_tvalid && m_rgb_tready)
+      handshakes = handshakes + 1;
+
+    // a presented beat stays valid until it is transferred, which must happen within wait_bound cycles
+    for (int k = 0; k < tiles; k++) begin
+      if (!s_raw_tvalid[k] || s_raw_tready[k] || wait_bound == 0) begin
+        lane_age[k] = 0;
+        age_reported[k] = 1'b0;
+      end else begin
+        lane_age[k] = lane_age[k] + 1;
+        if (lane_age[k] > wait_bound && !age_reported[k]) begin
+          fail($sformatf("lane %0d beat %0d valid for %0d cycles without a transfer", k, lane_slot[k], lane_age[k]));
+          age_reported[k] = 1'b1;
+        end
+      end
     end
 
     for (int k = 0; k < tiles; k++) begin
@@ -330,6 +374,7 @@ module dmsr_top_tb;
       lane_last_time[k] = cycle;
       if (k == 0) begin
         round_start = cycle;
+        round_without_lane0 = 1'b0;
         lane0_time[index] = cycle;
         if (index + 1 < beat_max) begin
           slot_release[index + 1] = cycle + pace;
@@ -337,9 +382,20 @@ module dmsr_top_tb;
         end
       end else if (cycle != round_start + k) begin
         fail($sformatf("lane %0d transferred %0d cycles after lane 0", k, cycle - round_start));
+      end else if (round_without_lane0 && fields[16]) begin
+        fail($sformatf("lane %0d transferred a tuser beat in a round without lane 0", k));
       end
       if (check_first_cycle != 0 && valid_since[k] != cycle && !fields[16])
         fail($sformatf("lane %0d slot %0d waited %0d cycles", k, index, cycle - valid_since[k]));
+      if (k == late_lane && index == late_slot)
+        lane_resume[k] = round_start + round_cycles + late_rise;
+      // a beat held through a rail loss reaches a tile that waits for its tuser, and gives no block
+      if (restart_lanes[k]) begin
+        restart_lanes[k] = 1'b0;
+        lane_slot[k] = 0;
+        block_next[k] = 0;
+        continue;
+      end
       if (fields[18] && block_mask[k]) begin
         if (block_next[k] >= block_count[k])
           fail($sformatf("more blocks on lane %0d than the case holds", k));
@@ -353,6 +409,9 @@ module dmsr_top_tb;
       lane_slot[k] = index + 1;
     end
     ready_previous = s_raw_tready & ~(s_raw_tvalid & s_raw_tready);
+    ready0_run = s_raw_tready[0] ? ready0_run + 1 : 0;
+    plain_before = plain_last;
+    plain_last = s_raw_tvalid & ~s_raw_tuser;
 
     check_blocks_now();
     check_rail_now();
@@ -422,8 +481,12 @@ module dmsr_top_tb;
       rail_fall_cycle = -1;
     rail_ok_previous = tile_pwr_ok;
     request_previous = tile_pwr_req;
-    if (core_reset_seen && irq && irq_allowed == 0)
+    if (core_reset_seen && irq && irq_allowed == 0 && !irq_reported) begin
       fail("irq without an error");
+      irq_reported = 1'b1;
+    end
+    if (!irq)
+      irq_reported = 1'b0;
   endtask
 
   // ring driver
@@ -1513,6 +1576,269 @@ module dmsr_top_tb;
     check_clean();
   endtask
 
+
+  // the frame ends within a bound, so that a beat left behind shows as an error and not as a hang
+  task automatic finish_stream_within(input int limit);
+    int deadline;
+    int count;
+    deadline = cycle + limit;
+    do begin
+      @(negedge clk);
+      count = 0;
+      for (int k = 0; k < tiles; k++)
+        if (lane_mask[k] && lane_slot[k] <= stream_last)
+          count = count + 1;
+    end while (count != 0 && cycle < deadline);
+    for (int k = 0; k < tiles; k++)
+      if (lane_mask[k] && lane_slot[k] <= stream_last)
+        fail($sformatf("lane %0d stopped at beat %0d of %0d", k, lane_slot[k], stream_last + 1));
+    stream_on = 0;
+  endtask
+
+  // Lane 3 drops its valid after its transfer in a round of the block rows and raises it two cycles
+  // after its slot in the next round. It must catch up with the other lanes.
+  task automatic run_lane_late();
+    bring_up("short");
+    wait_bound = 200;
+    late_lane = 3;
+    late_slot = 6 * columns + 100;
+    late_rise = 5;
+    start(0, beat_count - 1, 0, 0);
+    finish_stream_within(beat_count * round_cycles + 2000);
+    wait_bound = 0;
+    late_lane = -1;
+    if (lane_resume[3] == 0)
+      fail("lane 3 never lowered its valid");
+    drain();
+    check_blocks(0);
+    check_clean();
+  endtask
+
+  // Lane 0 is paced at the pixel period and the other lanes wait valid ahead of their slots. The
+  // rail falls in a round of the block rows, lanes 1 to 7 keep the beats that they hold, and the next
+  // frame follows them on every lane once the tiles are back.
+  task automatic run_lane_held();
+    int fall;
+    bring_up("short");
+    wait_bound = 200;
+    eager_lanes = 8'hfe;
+    start(0, beat_count - 1, 60, 0);
+    wait_slot(6 * columns + 101);
+    fall = round_start + 20;
+    while (cycle < fall)
+      @(negedge clk);
+    steady = 0;
+    blocks_optional = 1;
+    irq_allowed = 1;
+    wait_bound = 0;
+    lane_mask[0] = 1'b0;
+    restart_lanes = 8'hfe;
+    rail_drop = 1'b1;
+    wait_cycles(50);
+    rail_drop = 1'b0;
+    if ((s_raw_tvalid & 8'hfe) != 8'hfe)
+      fail($sformatf("bench lanes %b not held valid through the rail loss", s_raw_tvalid));
+    if (restart_lanes != 8'hfe)
+      fail($sformatf("held beats on lanes %b transferred with the rail off", ~restart_lanes & 8'hfe));
+    wait_request(1'b0);
+    while (tile_pwr_ok)
+      @(negedge clk);
+    expect_register(register_error, 64'h2, 64'h1f);
+    expect_register(register_drop_count, 64'h0, 64'hff);
+    ring_write(target_top, register_error, 64'h2);
+    ring_idle();
+    wait_cycles(50);
+    irq_allowed = 0;
+    power_up();
+    load(1, 1, 1);
+    wait_armed();
+
+    // the next frame, behind the held beats
+    blocks_optional = 0;
+    steady = 1;
+    wait_bound = 200;
+    lane_slot[0] = 0;
+    block_next[0] = 0;
+    stream_id = stream_id + 1;
+    slot_release[0] = cycle + 1;
+    release_id[0] = stream_id;
+    lane_mask[0] = 1'b1;
+    finish_stream_within(beat_count * 60 + 2000);
+    wait_bound = 0;
+    eager_lanes = '0;
+    if (restart_lanes != 0)
+      fail($sformatf("held beats on lanes %b never transferred", restart_lanes));
+    drain();
+    check_blocks(0);
+    check_clean();
+  endtask
+
+  // The downstream lowers m_rgb_tready as the last block of a frame is presented, and an event
+  // follows three cycles later: 0 a POWER write of 0, 1 the tile reset command, 2 a rail loss.
+  // The block must stay presented and unchanged until m_rgb_tready rises, and leave once.
+  task automatic hold_last_block(input int event_kind);
+    int last;
+    int count;
+    start(0, beat_count - 1, 0, 0);
+    finish_stream_within(beat_count * round_cycles + 2000);
+    last = lane_last_time[7] + latency;
+    if (!expect_word.exists(last) || expect_tile[last] != 3'd7)
+      fail("no block of tile 7 expected after the last beat");
+    while (cycle < last)
+      @(negedge clk);
+    m_rgb_tready = 1'b0;
+    count = handshakes;
+    while (cycle < last + 3)
+      @(negedge clk);
+    steady = 0;
+    irq_allowed = event_kind == 2;
+    if (event_kind == 0)
+      ring_write(target_top, register_power, 64'h0);
+    else if (event_kind == 1)
+      ring_write(target_top, register_tile_reset, 64'h1);
+    else
+      rail_drop = 1'b1;
+    while (cycle < last + 53)
+      @(negedge clk);
+    rail_drop = 1'b0;
+    while (cycle < last + 300)
+      @(negedge clk);
+    if (!m_rgb_tvalid)
+      fail($sformatf("last block not presented when m_rgb_tready rises, event %0d", event_kind));
+    m_rgb_tready = 1'b1;
+    wait_cycles(20);
+    if (handshakes != count + 1)
+      fail($sformatf("last block transferred %0d times after event %0d", handshakes - count, event_kind));
+    if (event_kind == 0)
+      wait_request(1'b0);
+    if (event_kind == 2) begin
+      wait_request(1'b0);
+      expect_register(register_error, 64'h2, 64'h1f);
+      ring_write(target_top, register_error, 64'h2);
+      ring_idle();
+      wait_cycles(50);
+      irq_allowed = 0;
+    end
+    expect_register(register_error, 64'h0, 64'h1f);
+    expect_register(register_drop_count, 64'h0, 64'hff);
+    if (event_kind != 1)
+      power_up();
+    load(event_kind != 1, 1, 1);
+    wait_armed();
+    steady = 1;
+    check_blocks(0);
+  endtask
+
+  task automatic run_out_hold();
+    bring_up("short");
+    for (int i = 0; i < 3; i++)
+      hold_last_block(i);
+    check_clean();
+  endtask
+
+  // rst_n with clk stopped three cycles later, while the host writes through the running ring
+  task automatic run_reset_clk_stop();
+    logic [63:0] read;
+    bring_up("short");
+    start(0, beat_count - 1, 0, 0);
+    finish_stream_within(beat_count * round_cycles + 2000);
+    drain();
+    check_blocks(0);
+    steady = 0;
+    @(negedge clk);
+    #(0.3ns);
+    rst_n = 1'b0;
+    stop_clk_at(cycle + 3);
+    ring_write(target_top, register_scratch, 64'h0f1e_2d3c_4b5a_6978);
+    for (int i = 0; i < 7; i++)
+      ring_write(4'h2, address_bias, 64'(i));
+    ring_write(4'h5, address_bias, 64'h7);
+    ring_write(target_top, register_power, 64'h1);
+    ring_write(target_top, register_error, 64'h1f);
+    ring_drain();
+    start_clk();
+    wait_cycles(30);
+    rst_n = 1'b1;
+    wait_cycles(200);
+    expect_register(register_error, 64'h0, 64'h1f);
+    expect_register(register_scratch, 64'h0f1e_2d3c_4b5a_6978, '1);
+    expect_register(register_power, 64'h0, 64'h1);
+    check_clean();
+  endtask
+
+  // bench state back to its start, for the next run of a list
+  task automatic clear_bench();
+    stream_on = 0;
+    pace = 0;
+    blocks_optional = 0;
+    check_first_cycle = 0;
+    steady = 0;
+    front_end_mark = 0;
+    irq_allowed = 0;
+    ring_ignore_ready = 0;
+    rail_drop = 1'b0;
+    clk_stop = 1'b0;
+    lane_mask = '1;
+    block_mask = '1;
+    paced_lanes = '0;
+    eager_lanes = '0;
+    restart_lanes = '0;
+    wait_bound = 0;
+    late_lane = -1;
+    m_rgb_tready = 1'b1;
+    @(negedge clk);
+    for (int k = 0; k < tiles; k++)
+      lane_resume[k] = 0;
+    expect_word.delete();
+    expect_tile.delete();
+    expect_optional.delete();
+    optional_now = 0;
+  endtask
+
+  task automatic run_one(input string name);
+    cycle_limit = cycle + 400000;
+    if (name == "workload")
+      run_workload();
+    else if (name == "peak")
+      run_peak();
+    else if (name == "stagger")
+      run_stagger();
+    else if (name == "commit")
+      run_commit();
+    else if (name == "rst_n")
+      run_core_reset();
+    else if (name == "ring_reset")
+      run_ring_reset();
+    else if (name == "pulses")
+      run_pulses();
+    else if (name == "power")
+      run_power();
+    else if (name == "rail_loss")
+      run_rail_loss();
+    else if (name == "rail_glitch")
+      run_rail_glitch("");
+    else if (name == "rail_glitch_short")
+      run_rail_glitch("short");
+    else if (name == "rail_glitch_one")
+      run_rail_glitch("one");
+    else if (name == "rail_glitch_five")
+      run_rail_glitch("five");
+    else if (name == "tile_reset")
+      run_tile_reset();
+    else if (name == "errors")
+      run_errors();
+    else if (name == "lane_late")
+      run_lane_late();
+    else if (name == "lane_held")
+      run_lane_held();
+    else if (name == "out_hold")
+      run_out_hold();
+    else if (name == "reset_clk_stop")
+      run_reset_clk_stop();
+    else
+      fail({"unknown test ", name});
+  endtask
+
   initial begin
     for (int i = 0; i < beat_max; i++) begin
       slot_release[i] = 0;
@@ -1524,46 +1850,32 @@ module dmsr_top_tb;
       block_next[k] = 0;
       valid_since[k] = 0;
       lane_last_time[k] = -1000;
+      lane_resume[k] = 0;
+      lane_age[k] = 0;
       block_count[k] = 0;
       second_block[k] = 0;
     end
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     $display("test=%s", test);
-    cycle_limit = 400000;
     @(negedge clk);
-    if (test == "workload")
-      run_workload();
-    else if (test == "peak")
-      run_peak();
-    else if (test == "stagger")
-      run_stagger();
-    else if (test == "commit")
-      run_commit();
-    else if (test == "rst_n")
-      run_core_reset();
-    else if (test == "ring_reset")
-      run_ring_reset();
-    else if (test == "pulses")
-      run_pulses();
-    else if (test == "power")
-      run_power();
-    else if (test == "rail_loss")
-      run_rail_loss();
-    else if (test == "rail_glitch")
-      run_rail_glitch("");
-    else if (test == "rail_glitch_short")
-      run_rail_glitch("short");
-    else if (test == "rail_glitch_one")
-      run_rail_glitch("one");
-    else if (test == "rail_glitch_five")
-      run_rail_glitch("five");
-    else if (test == "tile_reset")
-      run_tile_reset();
-    else if (test == "errors")
-      run_errors();
-    else
-      fail({"unknown test ", test});
+    // a comma-separated list runs its tests one after the other
+    begin
+      string name;
+      name = "";
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i == test.len() || test[i] == ",") begin
+          if (name != test)
+            $display("run %s", name);
+          run_one(name);
+          if (i != test.len())
+            clear_bench();
+          name = "";
+        end else begin
+          name = {name, string'(test[i])};
+        end
+      end
+    end
     finish();
   end
 
