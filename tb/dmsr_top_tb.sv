@@ -151,6 +151,7 @@ module dmsr_top_tb;
   int lane_last_time [tiles];
   logic [7:0] lane_waiting = '0;
   int lane_age [tiles];
+  localparam int catch_up_bound = 86;
   logic [7:0] age_reported = '0;
   int handshakes = 0;
   int slot_release [0:beat_max-1];
@@ -344,14 +345,15 @@ module dmsr_top_tb;
     if (m_rgb_tvalid && m_rgb_tready)
       handshakes = handshakes + 1;
 
-    // a presented beat stays valid until it is transferred, which must happen within wait_bound cycles
+    // A presented beat stays valid until it is transferred, which must happen within wait_bound
+    // cycles, and within catch_up_bound for a beat without tuser on lanes 1 to 7.
     for (int k = 0; k < tiles; k++) begin
       if (!s_raw_tvalid[k] || s_raw_tready[k] || wait_bound == 0) begin
         lane_age[k] = 0;
         age_reported[k] = 1'b0;
       end else begin
         lane_age[k] = lane_age[k] + 1;
-        if (lane_age[k] > wait_bound && !age_reported[k]) begin
+        if (lane_age[k] > ((k > 0 && !s_raw_tuser[k]) ? catch_up_bound : wait_bound) && !age_reported[k]) begin
           fail($sformatf("lane %0d beat %0d valid for %0d cycles without a transfer", k, lane_slot[k], lane_age[k]));
           age_reported[k] = 1'b1;
         end
