@@ -43,37 +43,27 @@ to 52.8 ps of setup at SS and 17.1 ps of hold at FF). Flat timing with all
 eight tile netlists passed at both corners (setup +3.4 ps at SS, hold
 +2.6 ps at FF). Sign-off margins are thin (+3.4 ps setup, +2.6 ps hold).
 
-**Since release 1.0** (commit 8d6ecf3, not yet released): the tile repairs
-hold to a 10 ps margin instead of 20 ps, which in trial run 031 gave
-53.13% utilisation (check_floorplan passes) and a tile whose sign-off
-passes but for `record`, whose cell area moved as intended (setup +27.1 ps,
-hold +6.8 ps); and the tile's views carry the derates and give checks and
-clocked outputs as tables over the clock and input slews (the clock's
-insertion at 30 ps of clock slew), which on run 027's top read setup at SS within -0.0 to
-+4.9 ps of flat timing (pass) and hold at FF within -2.3 to +10.6 ps
-(11 merge registers over the 10 ps margin by up to 0.6 ps; run 029). The
-top's flow keeps 10 ps (was 40 ps) of extra setup margin and 10 ps (was
-20 ps) of extra hold margin at the tile clock pins. Run 032, `make signoff`
-from a clean checkout of 8d6ecf3, stopped in the top's clock stage, which
-reads the tile's insertion as one number (commit 09d4591 gives it so
-again), and was started again in the same checkout; its tile equals run
-031's. In its second start the top's clock-stage hold repair stopped at
--137.9 ps with 1,567 hold buffers (run 027: +10.0 ps with 8,443), on
-ring_clk paths inside the stations, the raw lane inputs and two tiles'
-outputs. Its ECO met hold at its estimate (+10.0 ps) but left setup at
--65.0 ps (run 027's ECO estimate: -24.2 ps, met at sign-off), with 2,497
-cells edited. The tile gives SIGNOFF PASS (setup +27.1 ps, hold +6.8 ps,
-its record renewed). On the top, flat timing misses setup at SS by
-28.5 ps (hold +13.0 ps), the `tile_pwr_ok` bound is missed by 65.0 ps at
-SS, and abstract_check fails at FF (5 merge registers up to 0.6 ps over).
-The top's sign-off fails on slack (setup -28.5 ps at `tile_pwr_req` and
--12.1 ps at `u_lane_forward/commit_armed` at SS, hold -20.6 ps on a scan
-hop into `u_power_ctrl` at FF) and on routing (one M6 short left by the
-ECO route against tile 4); DRC and `levels` pass
-(runs/032-release-run.rst). Release 1.0 (run 027) stays the signed-off
-design. The tile of
-run 032 holds 53.13% utilisation, and check_floorplan passes on it (C8
-closed). Until run 032's sign-off lands, the figures below are run 027's.
+**Since release 1.0**: the tile repairs hold to a 10 ps margin (53.13%
+routed utilisation in run 032, C8 closed), and the tile's views carry the
+derates and tables over clock and input slews (C9, run 029). Release run
+032 (commit 8d6ecf3 with 09d4591) gave SIGNOFF PASS at the tile and SIGNOFF
+FAIL at the top, on slack (setup -28.5 ps at `tile_pwr_req` at SS, hold
+-20.6 ps on one scan hop at FF) and one routing short
+(runs/032-release-run.rst).
+
+**Current design** (commit 43fbc4e, not released): the RTL mends of the
+lanes' rounds, the output block, the tile's configuration port and the
+overflow flag (commit 27775b3, each with a bench run that fails before the
+mend), the interface manual's added outcomes, and the own checks' corners,
+placed-stage band and die aspect. Release run 033 (`make signoff RUN=033
+SIGNOFF_RECORD=1` from a clean clone of commit 05a5095 in an empty build
+folder; commits ff6b480 and 43fbc4e, which change only the benches and
+their run lists, pulled into its checkout before its hand-off and
+sign-off) is under way: its tile is routed at 53.01% utilisation, and its
+top's ECO estimated setup -30.1 ps at `tile_pwr_req` and hold +10.0 ps
+(runs/033-release-run.rst). The tile's aspect is 1.568:1 against 1.6:1, a
+listed miss. Until run 033's sign-off lands, the figures below are run
+027's.
 
 Figures below come from run 027 (commit 68f1bbd) unless a row names
 another run; runs/README.rst gives each run's commits. Runs 015 to 018 were
@@ -95,7 +85,7 @@ typical-only SRAM Liberty or on the tile's views are estimates.
 | pixel period (peak run) | at most 60 cycles | 53 (top), 45 (tile) | both benches |
 | latency | tile 76, ports to ports 88 cycles | 64 and 71, exact in every checking run | both benches |
 | SLVT share | at most 28% of cells a level | tile 23.0% of 38,043, top 14.3% of 34,033 cells | run 027, `scripts/check_vt.py` |
-| tile utilisation and aspect | 53% routed, 1.6:1 | 53.13% (runs 031 and 032, commit 8d6ecf3; 54.44% in run 027), 1.592:1 | runs 031, 032, `scripts/check_floorplan.tcl` |
+| tile utilisation and aspect | 53% routed, 1.6:1 | 53.01% (run 033; 53.13% in runs 031 and 032, 54.44% in run 027); die 169.344 x 108.000 um, 1.568:1, a miss listed in signoff/pending (the core is 1.592:1) | runs 031 to 033, `scripts/check_floorplan.tcl` |
 | top channels and margins | at most 12 um | 12.000 um widest | run 027, `scripts/check_channels.tcl` |
 | routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile wires on M2-M6; top routed to 0 router markers before and after its ECO, across the tiles on M7; sign-off's routing check, LVS and DRC pass at both levels | run 027 |
 | static IR drop | 3% at 1.25 x workload power (0.6% tile and 1.8% top at workload) | tile: 0.337% at the workload (sign-off), 0.42% at 1.25 times it; top at the workload (sign-off, tiles counted with their own 40.71 mW): VDD 0.98%, VDD_TILE 0.48%, VSS 0.72%; at 1.25 times (`scripts/ir_scaled.tcl`): VDD 1.12%, VDD_TILE 1.72% and VSS 1.75% with the tile's own drop (0.42% and 0.40%); maps in runs/top_ir_*.png (run 027, at 1.25 times the workload); estimates | runs 017, 027 |
@@ -108,6 +98,22 @@ typical-only SRAM Liberty or on the tile's views are estimates.
 ## Closed and open
 
 Closed:
+- four RTL defects, each mended with a bench run that fails before the
+  mend and passes after it: a lane that missed its cycle caught up only
+  with the next frame (`lane_late`, `lane_held`), a presented block was
+  withdrawn at the tile reset command and a rail loss (`out_hold`), a
+  weight write after a commit beat was judged by the old ENABLE
+  (`commit_weight`), and writes into a core reset with clk stopped set
+  ERROR[3] (`reset_clk_stop`); sign-off's bench, coverage and mutants
+  pass at both levels on them
+- the interface manual's missing outcomes (flag timing, writes at a
+  commit, credit of dropped beats, disabled tiles, reads and writes of the
+  top registers, writes in flight at a ring reset) and the specification's
+  credit of a disabled tile; the specification lists no departure from the
+  manual
+- flat timing and the clock report at both corners in every run, the
+  placed tile's utilisation band in CI, the loaders' pointer crossings at
+  bit 2 only
 - the tile's routed utilisation (C8): the tile repairs hold to a 10 ps
   margin, and its routed utilisation is 53.13% (runs 031 and 032; 54.44%
   in run 027), check_floorplan passing; its sign-off passes every check
@@ -133,7 +139,7 @@ Closed:
   views, the hand-off and the own scripts read (C3)
 - `make handoff`, with the SDC of every mode and a manifest
 - own scripts, each seen failing on a bad input (scripts/check_selftest.sh,
-  85 cases), and the rail-fall proof
+  104 cases), and the rail-fall proof
 - the four-state runs of a rail loss and of a commanded power-down in
   mid-frame (`scripts/xstate/reload.sh --scenario`), on the synthesised top
 - the top's static IR drop at the workload (C4): with the abstract's straps
@@ -181,12 +187,15 @@ Closed:
   commit 8e3b5fd, both at low priority beside the release run 032
 
 Open (signoff/pending lists each item with its figure):
-- release run 032 with commits 8d6ecf3 and 09d4591, under way: the top's
-  clock-stage hold repair stopped short (RSZ-0064, -137.9 ps), and its ECO
-  left setup at -65.0 ps at its estimate; flat timing misses setup at SS by
-  28.5 ps and the `tile_pwr_ok` bound is missed by 65.0 ps;
-  37 merge registers behind the tiles have less setup slack than their hold
-  miss at the clock stage
+- release run 033 on the current design, under way (see Status)
+- the tile's aspect: 1.568:1 at the die against 1.6:1 +/- 1%; on the
+  floorplan's grids no outline meets the aspect, 53 +/- 0.5% routed
+  utilisation and the locked 18,290 um2 die goal together, and an outline
+  off those grids (170.640 x 106.920 um) has not been built
+  (signoff/pending gives the derivation)
+- release run 032's top misses (setup -28.5 ps at `tile_pwr_req` and
+  -12.1 ps at `u_lane_forward/commit_armed` at SS, hold -20.6 ps on one
+  scan hop at FF, one routing short, the `tile_pwr_ok` bound by 65.0 ps)
 - the tile's views against flat timing (C9): with commit 8d6ecf3's views
   on run 027's top, hold at FF reads up to 10.6 ps better than flat at
   11 merge registers (10 ps margin of `scripts/abstract_check.tcl`), from
