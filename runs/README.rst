@@ -372,3 +372,25 @@ the same results.
      - 0
      - DRC, LVS and routing pass
      - 4,801.2 um2 of cells (run 027: 5,025.3)
+   * - 032
+     - both
+     - 8d6ecf3 with 09d4591 (release run)
+     - sign-off: tile SIGNOFF PASS; top SIGNOFF FAIL on slack and one
+       routing short; record runs/032-release-run.rst
+     - -28.5 (top, sign-off)
+     - -55.3 (flat)
+     - -20.6 (FF, top sign-off)
+     - 0
+     - DRC passes; one M6 short
+     - tile 4,801.2 um2 of cells
+   * - 033
+     - both
+     - 05a5095 to 43fbc4e (release run, stopped in sign-off)
+     - top ECO routed to 0 markers; tile sign-off passes but ``record``;
+       top sign-off not ended; record runs/033-release-run.rst
+     - +52.5 (tile, sign-off); -15.3 (flat)
+     - -153.9 (flat)
+     - +6.7 (tile, FF); -21.8 (flat, FF)
+     - 0
+     - tile DRC, LVS and routing pass
+     - tile 4,780.6 um2 of cells

@@ -59,10 +59,14 @@ placed-stage band and die aspect. Release run 033 (`make signoff RUN=033
 SIGNOFF_RECORD=1` from a clean clone of commit 05a5095 in an empty build
 folder; commits ff6b480 and 43fbc4e, which change only the benches and
 their run lists, pulled into its checkout before its hand-off and
-sign-off) is under way: its tile is routed at 53.01% utilisation, and its
-top's ECO estimated setup -30.1 ps at `tile_pwr_req` and hold +10.0 ps
-(runs/033-release-run.rst). The tile's aspect is 1.568:1 against 1.6:1, a
-listed miss. Until run 033's sign-off lands, the figures below are run
+sign-off) was stopped at the end of the session during its sign-off:
+its tile is routed at 53.01% utilisation and its sign-off, run by hand on
+the run's files, passes every check but `record` (setup +52.5 ps against
+the recorded +27.1 ps, hold +6.7 ps); the top's ECO routed to 0 markers,
+but flat timing misses setup at SS by 15.3 ps and hold at FF by 21.8 ps,
+and the top's sign-off, scan shift, IR at 1.25 times, abstract_check and
+the `tile_pwr_ok` bound were not reached (runs/033-release-run.rst). The
+tile's aspect is 1.568:1 against 1.6:1, a listed miss. Until run 033's sign-off lands, the figures below are run
 027's.
 
 Figures below come from run 027 (commit 68f1bbd) unless a row names
@@ -187,7 +191,9 @@ Closed:
   commit 8e3b5fd, both at low priority beside the release run 032
 
 Open (signoff/pending lists each item with its figure):
-- release run 033 on the current design, under way (see Status)
+- release run 033 on the current design, stopped in its sign-off: no top
+  verdict yet; flat timing fails at both corners (setup -15.3 ps at SS,
+  hold -21.8 ps at FF)
 - the tile's aspect: 1.568:1 at the die against 1.6:1 +/- 1%; on the
   floorplan's grids no outline meets the aspect, 53 +/- 0.5% routed
   utilisation and the locked 18,290 um2 die goal together, and an outline
