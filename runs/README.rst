@@ -394,3 +394,15 @@ the same results.
      - 0
      - tile DRC, LVS and routing pass
      - tile 4,780.6 um2 of cells
+   * - 034
+     - both
+     - 4da902e (release run, stopped in the top's ECO)
+     - tile equal to run 033's (same final database); top routed, its
+       ECO's route stopped at the end of the session; record
+       runs/034-release-run.rst
+     - -30.1 (top ECO estimate)
+     -
+     - +10.0 (top ECO estimate)
+     - 0
+     -
+     - tile as run 033

@@ -10,10 +10,10 @@ configuration ring and sequences the tiles' switched rail.
 
 ![Routed tile](runs/tile_routed.png)
 
-The routed tile of run 017: the raw line buffer over weight macro W0 on the
-west edge, W1 over W2, the feature buffer, and the block register along the
-east edge (made with scripts/layout_png.tcl, as `make pictures` does, from
-its final database). runs/top_routed.png shows the routed top of run 027
+The routed tile of run 034 (the same final database as run 033's): the raw
+line buffer over weight macro W0 on the west edge, W1 over W2, the feature
+buffer, and the block register along the east edge (made with
+scripts/layout_png.tcl, as `make pictures` does, from its final database). runs/top_routed.png shows the routed top of run 027
 after its ECO, eight tiles in two rows of four.
 
 ## Status
@@ -55,19 +55,20 @@ FAIL at the top, on slack (setup -28.5 ps at `tile_pwr_req` at SS, hold
 lanes' rounds, the output block, the tile's configuration port and the
 overflow flag (commit 27775b3, each with a bench run that fails before the
 mend), the interface manual's added outcomes, and the own checks' corners,
-placed-stage band and die aspect. Release run 033 (`make signoff RUN=033
-SIGNOFF_RECORD=1` from a clean clone of commit 05a5095 in an empty build
-folder; commits ff6b480 and 43fbc4e, which change only the benches and
-their run lists, pulled into its checkout before its hand-off and
-sign-off) was stopped at the end of the session during its sign-off:
-its tile is routed at 53.01% utilisation and its sign-off, run by hand on
-the run's files, passes every check but `record` (setup +52.5 ps against
-the recorded +27.1 ps, hold +6.7 ps); the top's ECO routed to 0 markers,
-but flat timing misses setup at SS by 15.3 ps and hold at FF by 21.8 ps,
-and the top's sign-off, scan shift, IR at 1.25 times, abstract_check and
-the `tile_pwr_ok` bound were not reached (runs/033-release-run.rst). The
-tile's aspect is 1.568:1 against 1.6:1, a listed miss. Until run 033's sign-off lands, the figures below are run
-027's.
+placed-stage band and die aspect. It has no sign-off verdict at the top
+yet. Release run 033 (from a clean clone of commit 05a5095, with the
+bench-only commits ff6b480 and 43fbc4e pulled in before its hand-off) was
+stopped in its sign-off: its tile, routed at 53.01% utilisation, passes
+every check of a sign-off run by hand but `record` (setup +52.5 ps against
+the recorded +27.1 ps, hold +6.7 ps); its top's ECO routed to 0 markers,
+and flat timing missed setup at SS by 15.3 ps and hold at FF by 21.8 ps
+(runs/033-release-run.rst). Its build folder was gone on the next machine,
+so release run 034 (`make signoff RUN=034 SIGNOFF_RECORD=1` from a clean
+clone of commit 4da902e in an empty build folder) started again from
+synthesis. Its tile is run 033's tile (same final database). It was stopped at the end of the session in the top's ECO route (first route session stopped by DRT-1231 after 67 minutes, as in run 033); the hand-off, sign-off and own checks were not reached
+(runs/034-release-run.rst). The tile's aspect is 1.568:1 against 1.6:1, a
+listed miss. Until a release run of the current design signs off, the
+figures below are run 027's.
 
 Figures below come from run 027 (commit 68f1bbd) unless a row names
 another run; runs/README.rst gives each run's commits. Runs 015 to 018 were
@@ -188,12 +189,14 @@ Closed:
   passed in 579 s at commit d199ecf, in 519 s at commit f0da7ec, and in
   585 s at commit 39e8d5e at low priority beside the release run 027, in
   438 s at commit b4128b2, in 835 s at commit 8d6ecf3 and in 1,049 s at
-  commit 8e3b5fd, both at low priority beside the release run 032
+  commit 8e3b5fd, both at low priority beside the release run 032, in
+  893 s at commit ff6b480 beside run 033, and in 1,263 s at commit 4da902e
+  beside run 034's tile flow
 
 Open (signoff/pending lists each item with its figure):
-- release run 033 on the current design, stopped in its sign-off: no top
-  verdict yet; flat timing fails at both corners (setup -15.3 ps at SS,
-  hold -21.8 ps at FF)
+- the current design's sign-off: release run 033 was stopped in its
+  sign-off (no top verdict; flat timing fails at both corners, setup
+  -15.3 ps at SS and hold -21.8 ps at FF), and release run 034 was stopped in the top's ECO route; neither level has a verdict from it
 - the tile's aspect: 1.568:1 at the die against 1.6:1 +/- 1%; on the
   floorplan's grids no outline meets the aspect, 53 +/- 0.5% routed
   utilisation and the locked 18,290 um2 die goal together, and an outline
@@ -210,7 +213,12 @@ Open (signoff/pending lists each item with its figure):
   029). The flow keeps 20 ps of extra hold margin at those registers
 - thin margins at sign-off (+3.4 ps setup at SS, +2.6 ps hold at FF), and
   the `irq` and `tile_pwr_req` paths from the reset synchroniser at the
-  west edge, which the ECO's estimate left at -24.2 ps (met at sign-off)
+  west edge, which the ECO's estimate left at -24.2 ps in run 027 (met at
+  sign-off), -28.5 ps in run 032 and -30.1 ps in run 033: on run 034's
+  global-route database the core reset, which gates both outputs, takes
+  415 ps from the synchroniser at the west edge to the ports in the middle
+  of the north edge (slack -51.8 and -74.5 ps before the route stage's
+  repair; runs/034-release-run.rst)
 - six mutants survive (tile 8 and 91, top 19, 90, 97 and 108 in the draw of commit 8e580d8), each
   explained in tb/README.rst
 
