@@ -485,12 +485,21 @@ next round, and then runs one beat behind lane 0. It catches up in a round
 that starts without lane 0. Such a round starts in cycle T when
 ``s_raw_tready[0]`` has been high for 10 cycles without a round and another
 lane held a beat without ``tuser`` in cycle T - 1. In it, lane k transfers
-in T + k only if it holds a beat without ``tuser``. A ``tuser`` beat always
-waits for a round that lane 0 starts, so that no tile begins a frame ahead
-of lane 0 and misses its commit mark. A beat without ``tuser`` on lane k > 0
-is therefore transferred at most 62 cycles after it is first valid, or 86
-cycles when the round before it carried the last beat of a frame, and the
-last beats of a frame never wait for the next frame.
+in T + k only if it held a beat without ``tuser`` in T + k - 1. This holds
+for a lane that is level with lane 0 as well, which then runs one beat
+ahead of it. A beat without ``tuser`` on lane k > 0 is therefore transferred
+at most 62 cycles after it is first valid, or 86 cycles when the round
+before it carried the last beat of a frame, and the last beats of a frame
+never wait for the next frame.
+
+A ``tuser`` beat on lane k > 0 is transferred only in a round that lane 0
+starts. A lane that is ahead of lane 0 begins the next frame in the round
+that carries lane 0's last beat of the previous frame, and so before lane 0
+does. Until lane 0 has begun that frame as well, the lane does not take a
+``tuser`` beat that it shows in cycle T + k - 1 of a round. It therefore
+stays at most one frame ahead of lane 0, unless it gains a whole frame on
+lane 0 in rounds without lane 0. Register commit states how such a lane
+takes its commit mark.
 
 With every lane held valid, rounds start every 53 cycles. With the front end
 sending lane k one cycle after lane k - 1 every 60 cycles, every beat is
@@ -503,15 +512,17 @@ powering up or down, and during the tile reset command. After each of these
 it rises once every tile's credit has come back. A round that is cut by one of
 these events may have transferred beats on some lanes only, so the front
 end restarts every lane with the first beat of a frame after it, behind any
-beat that the lane still holds valid. A held beat without ``tuser`` is
+beat that the lane still holds valid. The events leave every lane level
+with lane 0. A held beat without ``tuser`` is
 transferred in the first round after the event and dropped by its tile
 without a flag, because it comes before the tile's first ``tuser`` beat. If
 lane 0 presents no beat in the 10 cycles after ``s_raw_tready[0]`` rises,
 that round starts without lane 0 and the lanes stay in step. Otherwise the
 lane runs one beat behind lane 0 until it catches up as above, at the latest
-after the frame's last beat. A held
-``tuser`` beat starts a frame in its tile, so the front end continues that
-lane with the rest of that frame.
+after the frame's last beat. A held ``tuser`` beat is transferred in the
+first round that lane 0 starts and begins a frame in its tile, before lane 0
+if lane 0's beat in that round has no ``tuser``. The front end continues
+that lane with the rest of that frame.
 
 The top forwards ``tlast`` of a ``tuser`` beat as the commit mark (see
 Register commit). A front-end beat with both ``tuser`` and ``tlast`` high
@@ -598,11 +609,14 @@ every tile. The host therefore ends a set of register writes with a write
 of any data to address 0x0FF with target 15 (COMMIT). Each tile station
 takes this write in its place in the order of writes, and records that it
 has passed. Once all eight stations have recorded it, the top arms the
-commit. From the next round whose lane 0 beat has ``tuser`` high, the top
-sets the commit mark (``s_raw_tlast``) on the next ``tuser`` beat of every
-lane, lane 0's first, and then clears the commit. Every tile therefore loads its staging
-registers at the first beat of the same frame. A COMMIT sent to a single
-tile records only in that station.
+commit, but not while a lane has begun a frame that lane 0 has not begun.
+The armed commit applies to the next frame that lane 0 begins. The top sets
+the commit mark (``s_raw_tlast``) on the first ``tuser`` beat of that frame
+on every lane, and clears the commit when lane 0 transfers its one. A lane
+that begins the frame before lane 0 (see Raw lanes) takes the mark from the
+armed commit, and a lane that begins it after lane 0 takes it as lane 0 did.
+Every tile therefore loads its staging registers at the first beat of the
+same frame. A COMMIT sent to a single tile records only in that station.
 
 Registers written without a COMMIT stay staged. A commit that is armed, and
 COMMIT writes that stations have recorded, are cleared by ``rst_n``, the tile

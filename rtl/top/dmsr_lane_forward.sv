@@ -54,11 +54,16 @@ module dmsr_lane_forward (
   logic       catch_up;
   logic       lane0_round;
   logic [7:1] catch_up_ok;
+  logic [7:1] frame_waits;
   logic [3:0] idle_count;
   logic       others_valid;
   logic [7:0] recorded;
+  logic [7:1] ahead;
+  logic [7:1] behind;
   logic [7:1] mark;
   logic [7:0] mark_now;
+  logic       lane0_start;
+  logic [7:1] lane_start;
   logic       consume;
 
   always_ff @(posedge clk) begin
@@ -120,10 +125,13 @@ module dmsr_lane_forward (
   // lane that missed its cycle still gets one when lane 0 has no beat.
   localparam int CATCH_UP_WAIT = 10;  // over the 7 idle cycles before a 60-cycle lane 0 beat
 
-  // A round without lane 0 takes only beats without tuser, so that no lane
-  // starts a frame ahead of lane 0 and misses that frame's commit mark.
-  // A beat stays valid until it transfers, so last cycle's valid will do.
+  // A round without lane 0 takes only beats without tuser. A beat stays
+  // valid until it transfers, so last cycle's valid will do.
   assign catch_up_ok = s_raw_tvalid[7:1] & ~s_raw_tuser[7:1];
+
+  // a lane that has begun a frame before lane 0 holds its next tuser beat
+  // until lane 0 has begun that frame too
+  assign frame_waits = ahead & s_raw_tvalid[7:1] & s_raw_tuser[7:1];
 
   always_ff @(posedge clk) begin
     others_valid <= |catch_up_ok;
@@ -142,9 +150,11 @@ module dmsr_lane_forward (
       // a credit spent in this cycle still reads as back until its stale
       // count starts, so no round opens in a cycle with any transfer
       ready[0] <= (&credit_ok) & ~(|transfer) & ~(|slot[6:1]) & ~round_start;
-      ready[1] <= round_start & credit_ok[1] & (transfer[0] | catch_up_ok[1]);
+      ready[1] <= round_start & credit_ok[1]
+                & ((transfer[0] & (~frame_waits[1] | s_raw_tuser[0])) | catch_up_ok[1]);
       for (int lane = 2; lane < 8; lane++) begin
-        ready[lane] <= slot[lane-1] & credit_ok[lane] & (lane0_round | catch_up_ok[lane]);
+        ready[lane] <= slot[lane-1] & credit_ok[lane]
+                     & ((lane0_round & ~frame_waits[lane]) | catch_up_ok[lane]);
       end
       slot <= {slot[5:1], round_start};
 
@@ -161,27 +171,54 @@ module dmsr_lane_forward (
   end
 
   // commit
-  assign consume  = commit_armed & transfer[0] & s_raw_tuser[0];
-  assign mark_now = {mark, commit_armed};
+  // A lane that begins a frame before lane 0 takes the armed commit itself.
+  // No commit arms until lane 0 has begun that frame too, so every tile
+  // loads its registers at the first beat of the same frame.
+  assign lane0_start = transfer[0] & s_raw_tuser[0];
+  assign consume     = commit_armed & lane0_start;
+  assign lane_start  = transfer[7:1] & s_raw_tuser[7:1];
+
+  assign mark_now[0] = commit_armed;
+  for (genvar lane = 1; lane < 8; lane++) begin : gen_mark
+    assign mark_now[lane] = behind[lane] ? mark[lane] : commit_armed;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n || clear_q) begin
       recorded     <= 8'd0;
       commit_armed <= 1'b0;
-      mark         <= 7'd0;
     end else begin
-      if (&(recorded | commit_record)) begin
+      if (&(recorded | commit_record) && !(|ahead) && !(|lane_start)) begin
         recorded     <= 8'd0;
         commit_armed <= 1'b1;
       end else begin
         recorded     <= recorded | commit_record;
         commit_armed <= commit_armed & ~consume;
       end
+    end
+  end
+
+  // frame begun by lane 0 or by lane k first, level again after every cut
+  always_ff @(posedge clk) begin
+    if (!reset_n || !run_q) begin
+      ahead  <= 7'd0;
+      behind <= 7'd0;
+      mark   <= 7'd0;
+    end else begin
       for (int lane = 1; lane < 8; lane++) begin
-        if (consume) begin
-          mark[lane] <= 1'b1;
-        end else if (transfer[lane] && s_raw_tuser[lane]) begin
-          mark[lane] <= 1'b0;
+        if (lane0_start) begin
+          if (ahead[lane]) begin
+            ahead[lane] <= 1'b0;
+          end else begin
+            behind[lane] <= 1'b1;
+            mark[lane]   <= consume;
+          end
+        end else if (lane_start[lane]) begin
+          if (behind[lane]) begin
+            behind[lane] <= 1'b0;
+          end else begin
+            ahead[lane] <= 1'b1;
+          end
         end
       end
     end
