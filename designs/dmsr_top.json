@@ -67,7 +67,7 @@
       "+test=workload",
       "+test=peak",
       "+test=stagger,lane_late",
-      "+test=commit",
+      "+test=commit,lane_ahead",
       "+test=rst_n,reset_clk_stop",
       "+test=ring_reset",
       "+test=pulses",

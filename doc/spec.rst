@@ -566,8 +566,18 @@ beat without ``tuser``. The 10 cycles lie over the 7 that a 60-cycle front
 end leaves between ``s_raw_tready[0]`` rising at T + 53 and lane 0's next
 beat at T + 60, so that pattern never starts a round without lane 0. In such
 a round lane k is ready in T + k only if it held a beat without ``tuser`` in
-T + k - 1, because a ``tuser`` beat ahead of lane 0's would miss the commit
-mark of its frame.
+T + k - 1, whether it is behind lane 0 or level with it.
+
+A lane that is ahead of lane 0 begins a frame before lane 0 does, so the
+round logic keeps two flags for each lane k > 0: ``ahead`` (lane k began the
+current frame first) and ``behind`` (lane 0 did). A lane that begins a frame
+first takes ``commit_armed`` as its commit mark, and one that begins it
+after lane 0 takes the mark that lane 0 took, kept in ``mark``. The commit
+does not arm while any ``ahead`` flag is set or any lane begins a frame, so
+the commit that a leading lane took is the one that lane 0 takes. A lane
+with ``ahead`` set is not ready for a ``tuser`` beat that it shows in
+T + k - 1, which keeps it within one frame of lane 0. The flags clear when
+the tiles stop running, because every cut restarts the lanes with a frame.
 
 The merge is two chains. The north chain collects tiles 0 to 3 and the
 south chain tiles 4 to 7, and they meet at a final stage ahead of the
@@ -2060,6 +2070,12 @@ in the run record.
      - A loader that filled while ``clk`` was stopped in a core reset set
        ERROR[3] and ``irq`` after the reset (``dmsr_top_tb`` run
        ``reset_clk_stop``).
+   * - A lane that begins a frame before lane 0 takes the armed commit as
+       its mark, and the commit does not arm while a lane leads lane 0 by
+       a frame (dmsr_lane_forward).
+     - Lanes 1 to 7, one beat ahead of lane 0 after a round without lane 0,
+       began the next frame without the mark, and their tiles computed it
+       with the previous registers (``dmsr_top_tb`` run ``lane_ahead``).
 
 Release
 -------

@@ -19,6 +19,7 @@ CASE_LIST = [
     dict(name="two_frames", seed=103, period=2, heights=[3, 2]),
     dict(name="short", seed=104, period=2, heights=[1]),
     dict(name="four_rows", seed=105, period=4, heights=[4]),
+    dict(name="two_short", seed=106, period=2, heights=[1, 1]),
 ]
 
 

@@ -140,6 +140,7 @@ module dmsr_top_tb;
   int late_slot = -1;
   int late_rise = 0;
   int lane_resume [tiles];
+  int exact_rounds = 0;
 
   // bench state, written on the rising edge (lane_slot and block_next also by the sequence while idle)
   int cycle = 0;
@@ -151,6 +152,7 @@ module dmsr_top_tb;
   int lane_last_time [tiles];
   logic [7:0] lane_waiting = '0;
   int lane_age [tiles];
+  localparam int plain_bound = 62;
   localparam int catch_up_bound = 86;
   logic [7:0] age_reported = '0;
   int handshakes = 0;
@@ -169,6 +171,9 @@ module dmsr_top_tb;
   logic [7:0] plain_last = '0;
   logic [7:0] plain_before = '0;
   logic round_without_lane0 = 1'b0;
+  logic round_known = 1'b0;
+  logic round_ends_frame = 1'b0;
+  logic round_before_ended_frame = 1'b0;
   logic request_previous = 1'b0;
   logic rail_low_seen = 1'b0;
   logic rail_ok_previous = 1'b0;
@@ -293,6 +298,20 @@ module dmsr_top_tb;
     end
   end
 
+  // Rounds follow each other by 53 cycles, or by 63 for a round without lane 0, unless the earlier
+  // round carried the last beat of a frame. That case is bounded only through the lane waits.
+  task automatic open_round(input int start, input logic with_lane0);
+    int gap;
+    gap = start - round_start;
+    if (exact_rounds != 0 && round_known && !round_ends_frame && gap != (with_lane0 ? round_cycles : round_cycles + 10))
+      fail($sformatf("round %s lane 0 started %0d cycles after the last one", with_lane0 ? "with" : "without", gap));
+    round_known = exact_rounds != 0;
+    round_before_ended_frame = round_ends_frame;
+    round_ends_frame = 1'b0;
+    round_start = start;
+    round_without_lane0 = !with_lane0;
+  endtask
+
   // monitor
   always @(posedge clk) begin
     logic [19:0] fields;
@@ -324,12 +343,10 @@ module dmsr_top_tb;
     // in the previous cycle T. It needs s_raw_tready[0] high for 10 cycles before T and a beat
     // without tuser held on another lane in T - 1.
     if (ready_previous[0] && !s_raw_tready[0] && rst_n) begin
-      if (ready0_run >= 11 && plain_before[7:1] != 0) begin
-        round_start = cycle - 1;
-        round_without_lane0 = 1'b1;
-      end else if (core_reset_seen && steady != 0) begin
+      if (ready0_run >= 11 && plain_before[7:1] != 0)
+        open_round(cycle - 1, 1'b0);
+      else if (core_reset_seen && steady != 0)
         fail("s_raw_tready[0] fell without a round");
-      end
     end
 
     if (core_reset_seen) begin
@@ -346,8 +363,12 @@ module dmsr_top_tb;
       handshakes = handshakes + 1;
 
     // A presented beat stays valid until it is transferred, which must happen within wait_bound
-    // cycles, and within catch_up_bound for a beat without tuser on lanes 1 to 7.
+    // cycles. A beat without tuser on lanes 1 to 7 must transfer within plain_bound cycles, or
+    // catch_up_bound when the round before its own carried the last beat of a frame.
     for (int k = 0; k < tiles; k++) begin
+      if (s_raw_tvalid[k] && s_raw_tready[k] && wait_bound != 0 && k > 0 && !s_raw_tuser[k]
+          && lane_age[k] > (round_before_ended_frame ? catch_up_bound : plain_bound))
+        fail($sformatf("lane %0d beat %0d transferred %0d cycles after it was first valid", k, lane_slot[k], lane_age[k]));
       if (!s_raw_tvalid[k] || s_raw_tready[k] || wait_bound == 0) begin
         lane_age[k] = 0;
         age_reported[k] = 1'b0;
@@ -375,8 +396,7 @@ module dmsr_top_tb;
         fail($sformatf("lane %0d transferred %0d cycles after its last beat", k, cycle - lane_last_time[k]));
       lane_last_time[k] = cycle;
       if (k == 0) begin
-        round_start = cycle;
-        round_without_lane0 = 1'b0;
+        open_round(cycle, 1'b1);
         lane0_time[index] = cycle;
         if (index + 1 < beat_max) begin
           slot_release[index + 1] = cycle + pace;
@@ -391,6 +411,8 @@ module dmsr_top_tb;
         fail($sformatf("lane %0d slot %0d waited %0d cycles", k, index, cycle - valid_since[k]));
       if (k == late_lane && index == late_slot)
         lane_resume[k] = round_start + round_cycles + late_rise;
+      if (index + 1 >= beat_count || beats[index + 1][20 * k + 16])
+        round_ends_frame = 1'b1;
       // a beat held through a rail loss reaches a tile that waits for its tuser, and gives no block
       if (restart_lanes[k]) begin
         restart_lanes[k] = 1'b0;
@@ -1616,6 +1638,41 @@ module dmsr_top_tb;
     check_clean();
   endtask
 
+  // Lane 0 lowers its valid after its transfer in round 601 and raises it 64 cycles after it, so
+  // lanes 1 to 7 take their next beats in a round without lane 0 and stay one beat ahead to the end.
+  // They begin the second frame in the round of lane 0's last beat of the first, and set b with its
+  // COMMIT, armed long before, must still reach every tile at the first beat of that frame.
+  task automatic run_lane_ahead();
+    int stall;
+    bring_up("two_short");
+    wait_bound = 200;
+    exact_rounds = 1;
+    late_lane = 0;
+    late_slot = 600;
+    late_rise = 11;
+    start(0, beat_count - 1, 0, 0);
+    wait_slot(late_slot + 1);
+    stall = lane0_time[late_slot];
+
+    // the third flit of the COMMIT enters about 6,700 cycles after the stall
+    while (cycle < stall + 5980)
+      @(negedge clk);
+    load_b(1);
+    wait_armed();
+    if (lane_slot[0] >= second_frame)
+      fail("commit of set b armed only after the first frame");
+
+    finish_stream_within(beat_count * round_cycles + 2000);
+    wait_bound = 0;
+    exact_rounds = 0;
+    late_lane = -1;
+    if (lane_resume[0] != stall + round_cycles + late_rise)
+      fail("lane 0 never lowered its valid");
+    drain();
+    check_blocks(1);
+    check_clean();
+  endtask
+
   // Lane 0 is paced at the pixel period and the other lanes wait valid ahead of their slots. The
   // rail falls in a round of the block rows, lanes 1 to 7 keep the beats that they hold, and the next
   // frame follows them on every lane once the tiles are back.
@@ -1787,6 +1844,7 @@ module dmsr_top_tb;
     restart_lanes = '0;
     wait_bound = 0;
     late_lane = -1;
+    exact_rounds = 0;
     m_rgb_tready = 1'b1;
     @(negedge clk);
     for (int k = 0; k < tiles; k++)
@@ -1831,6 +1889,8 @@ module dmsr_top_tb;
       run_errors();
     else if (name == "lane_late")
       run_lane_late();
+    else if (name == "lane_ahead")
+      run_lane_ahead();
     else if (name == "lane_held")
       run_lane_held();
     else if (name == "out_hold")
