@@ -77,11 +77,10 @@ Not reached: the top's ECO route to the end, the hand-off, sign-off of
 either level, and the own checks. The tile's files equal run 033's, whose
 tile sign-off by hand passed every check but ``record``.
 
-To finish the run, ``make signoff RUN=034 SIGNOFF_RECORD=1`` can be
-started again in a checkout of the same commit (or of a later one that
-changes only documents and records) with build/ on the same cache folder:
-every stage up to the top's route is up to date by content, so the top's
-ECO, the hand-off, sign-off and own checks run.
+The run was resumed in the next session from the same build folder (top
+ECO from its start) and stopped again after 50 minutes, when the lanes'
+frame flags (commit 401acbf) changed the top's RTL. Run 035 reuses its tile
+and lays out the top again; run 034's top is not part of any result.
 
 CI
 --

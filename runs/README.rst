@@ -398,8 +398,8 @@ the same results.
      - both
      - 4da902e (release run, stopped in the top's ECO)
      - tile equal to run 033's (same final database); top routed, its
-       ECO's route stopped at the end of the session; record
-       runs/034-release-run.rst
+       ECO's route stopped, then superseded by the RTL change of run 035;
+       record runs/034-release-run.rst
      - -30.1 (top ECO estimate)
      -
      - +10.0 (top ECO estimate)
