@@ -489,14 +489,15 @@ in T + k only if it held a beat without ``tuser`` in T + k - 1. This holds
 for a lane that is level with lane 0 as well, which then runs one beat
 ahead of it. A beat without ``tuser`` on lane k > 0 is therefore transferred
 at most 62 cycles after it is first valid, or 86 cycles when the round
-before it carried the last beat of a frame, and the last beats of a frame
-never wait for the next frame.
+before it carried the last beat of a frame on any lane, and the last beats
+of a frame never wait for the next frame.
 
 A ``tuser`` beat on lane k > 0 is transferred only in a round that lane 0
-starts. A lane that is ahead of lane 0 begins the next frame in the round
-that carries lane 0's last beat of the previous frame, and so before lane 0
-does. Until lane 0 has begun that frame as well, the lane does not take a
-``tuser`` beat that it shows in cycle T + k - 1 of a round. It therefore
+starts. A lane that is ahead of lane 0 begins the next frame in a round
+that carries a beat of lane 0's previous frame (its last beat, for a lane
+one beat ahead), and so before lane 0 does. Until lane 0 has begun that
+frame as well, the lane does not take a ``tuser`` beat that it shows in
+cycle T + k - 1 of a round. It therefore
 stays at most one frame ahead of lane 0, unless it gains a whole frame on
 lane 0 in rounds without lane 0. Register commit states how such a lane
 takes its commit mark.
