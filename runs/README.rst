@@ -406,3 +406,15 @@ the same results.
      - 0
      -
      - tile as run 033
+   * - 035
+     - both
+     - 401acbf (release run, stopped in the top's ECO)
+     - tile up to date by content (run 034's); top routed to 0
+       violations, its ECO in its second route session at the end of the
+       session; record runs/035-release-run.rst
+     - +12.2 (top ECO estimate)
+     -
+     - +10.0 (top ECO estimate)
+     - 0
+     -
+     - tile as run 033

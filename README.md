@@ -51,23 +51,29 @@ FAIL at the top, on slack (setup -28.5 ps at `tile_pwr_req` at SS, hold
 -20.6 ps on one scan hop at FF) and one routing short
 (runs/032-release-run.rst).
 
-**Current design** (commit 43fbc4e, not released): the RTL mends of the
+**Current design** (commit f7dee9f, not released): the RTL mends of the
 lanes' rounds, the output block, the tile's configuration port and the
-overflow flag (commit 27775b3, each with a bench run that fails before the
-mend), the interface manual's added outcomes, and the own checks' corners,
-placed-stage band and die aspect. It has no sign-off verdict at the top
-yet. Release run 033 (from a clean clone of commit 05a5095, with the
-bench-only commits ff6b480 and 43fbc4e pulled in before its hand-off) was
-stopped in its sign-off: its tile, routed at 53.01% utilisation, passes
-every check of a sign-off run by hand but `record` (setup +52.5 ps against
-the recorded +27.1 ps, hold +6.7 ps); its top's ECO routed to 0 markers,
-and flat timing missed setup at SS by 15.3 ps and hold at FF by 21.8 ps
-(runs/033-release-run.rst). Its build folder was gone on the next machine,
-so release run 034 (`make signoff RUN=034 SIGNOFF_RECORD=1` from a clean
-clone of commit 4da902e in an empty build folder) started again from
-synthesis. Its tile is run 033's tile (same final database). It was stopped at the end of the session in the top's ECO route (first route session stopped by DRT-1231 after 67 minutes, as in run 033); the hand-off, sign-off and own checks were not reached
-(runs/034-release-run.rst). The tile's aspect is 1.568:1 against 1.6:1, a
-listed miss. Until a release run of the current design signs off, the
+overflow flag (commit 27775b3) and the lanes' frame flags, with which a
+lane that begins a frame before lane 0 takes that frame's commit mark
+(commit 401acbf), each with a bench run that fails before the mend; the
+interface manual's added outcomes, and the own checks' corners,
+placed-stage band and die aspect. It has no sign-off verdict yet. Release
+run 033 (RTL of 27775b3) was stopped in its sign-off: its tile, routed at
+53.01% utilisation, passes every check of a sign-off run by hand but
+`record` (setup +52.5 ps against the recorded +27.1 ps, hold +6.7 ps); its
+top's ECO routed to 0 markers, and flat timing missed setup at SS by
+15.3 ps and hold at FF by 21.8 ps (runs/033-release-run.rst). Release run
+034 (commit 4da902e) rebuilt the same tile from an empty build folder
+(same final database) and was stopped in the top's ECO when commit 401acbf
+changed the top's RTL (runs/034-release-run.rst). Release run 035
+(`make signoff RUN=035 SIGNOFF_RECORD=1` from a clean clone of 401acbf)
+reuses that tile, whose stages are up to date by content, and lays out the
+top again. Its top routed to 0 violations, and its ECO's estimate meets
+setup (+12.2 ps) and hold (+10.0 ps) on the routed top. The session ended
+with the ECO in its second route session (the first stopped with
+DRT-1231), so the hand-off, sign-off and own checks were not reached
+(runs/035-release-run.rst). The tile's aspect is 1.568:1
+against 1.6:1, a listed miss. Until a release run of the current design signs off, the
 figures below are run 027's.
 
 Figures below come from run 027 (commit 68f1bbd) unless a row names
@@ -111,6 +117,10 @@ Closed:
   (`commit_weight`), and writes into a core reset with clk stopped set
   ERROR[3] (`reset_clk_stop`); sign-off's bench, coverage and mutants
   pass at both levels on them
+- lanes that ran one beat ahead of lane 0 began the next frame without
+  the commit mark (`lane_ahead`): a lane that begins a frame first now
+  takes the armed commit, and no commit arms while a lane leads lane 0 by
+  a frame; the interface manual's Raw lanes and Register commit say so
 - the interface manual's missing outcomes (flag timing, writes at a
   commit, credit of dropped beats, disabled tiles, reads and writes of the
   top registers, writes in flight at a ring reset) and the specification's
@@ -190,13 +200,15 @@ Closed:
   585 s at commit 39e8d5e at low priority beside the release run 027, in
   438 s at commit b4128b2, in 835 s at commit 8d6ecf3 and in 1,049 s at
   commit 8e3b5fd, both at low priority beside the release run 032, in
-  893 s at commit ff6b480 beside run 033, and in 1,263 s at commit 4da902e
-  beside run 034's tile flow
+  893 s at commit ff6b480 beside run 033, in 1,263 s at commit 4da902e
+  beside run 034's tile flow, and in 1,337 s at commit 316cd5d beside run
+  035's top route
 
 Open (signoff/pending lists each item with its figure):
-- the current design's sign-off: release run 033 was stopped in its
-  sign-off (no top verdict; flat timing fails at both corners, setup
-  -15.3 ps at SS and hold -21.8 ps at FF), and release run 034 was stopped in the top's ECO route; neither level has a verdict from it
+- the current design's sign-off: release run 035 of commit 401acbf was
+  stopped in the top's ECO route and has no verdict; release run 033 (RTL before 401acbf) was stopped in its
+  sign-off with flat timing failing at both corners (setup -15.3 ps at SS,
+  hold -21.8 ps at FF)
 - the tile's aspect: 1.568:1 at the die against 1.6:1 +/- 1%; on the
   floorplan's grids no outline meets the aspect, 53 +/- 0.5% routed
   utilisation and the locked 18,290 um2 die goal together, and an outline
@@ -214,12 +226,17 @@ Open (signoff/pending lists each item with its figure):
 - thin margins at sign-off (+3.4 ps setup at SS, +2.6 ps hold at FF), and
   the `irq` and `tile_pwr_req` paths from the reset synchroniser at the
   west edge, which the ECO's estimate left at -24.2 ps in run 027 (met at
-  sign-off), -28.5 ps in run 032 and -30.1 ps in run 033: on run 034's
+  sign-off), -28.5 ps in run 032 and -30.1 ps in run 033 (run 035's ECO estimate meets setup, +12.2 ps): on run 034's
   global-route database the core reset, which gates both outputs, takes
   415 ps from the synchroniser at the west edge to the ports in the middle
   of the north edge (slack -51.8 and -74.5 ps before the route stage's
   repair; runs/034-release-run.rst)
-- six mutants survive (tile 8 and 91, top 19, 90, 97 and 108 in the draw of commit 8e580d8), each
+- a lane that gains a whole frame on lane 0 in rounds without lane 0 can
+  take a second frame's `tuser` beat before lane 0 has begun the first, if
+  it shows that beat only in its own cycle (interface manual, Raw lanes);
+  no bench run drives a front end that starves lane 0 for a frame
+- six mutants survive (tile 8 and 91 in the draw of commit 8e580d8, top 19,
+  90, 97 and 109 in that of commit f7dee9f), each
   explained in tb/README.rst
 
 ## Building and testing
