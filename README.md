@@ -234,7 +234,10 @@ Open (signoff/pending lists each item with its figure):
 - a lane that gains a whole frame on lane 0 in rounds without lane 0 can
   take a second frame's `tuser` beat before lane 0 has begun the first, if
   it shows that beat only in its own cycle (interface manual, Raw lanes);
-  no bench run drives a front end that starves lane 0 for a frame
+  no bench run drives a front end that starves lane 0 for a frame, nor a
+  cut in which a lane holds a `tuser` beat while lane 0 holds a beat
+  without one (the held beat then begins the frame before lane 0 and takes
+  the armed commit; read from the RTL, not simulated)
 - six mutants survive (tile 8 and 91 in the draw of commit 8e580d8, top 19,
   90, 97 and 109 in that of commit f7dee9f), each
   explained in tb/README.rst
