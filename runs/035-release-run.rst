@@ -80,7 +80,9 @@ stop on::
 
    [ERROR DRT-1231] Pin u_station_4/u_loader/u_fifo/gen_entry\[2\].word\[43\]$_DFF_P_/D does not have access point
 
-The second session started at once.
+The second session started at once and repeated the first one's marker
+counts through 90% of its first iteration (4,578 markers) when the run was
+stopped.
 
 State at the end of the session
 -------------------------------
