@@ -54,17 +54,18 @@ module dmsr_lane_forward (
   logic       catch_up;
   logic       lane0_round;
   logic [7:1] catch_up_ok;
-  logic [7:1] frame_waits;
+  logic       lane0_allowed;
   logic [3:0] idle_count;
   logic       others_valid;
   logic [7:0] recorded;
   logic [7:1] ahead;
-  logic [7:1] behind;
-  logic [7:1] mark;
+  logic [1:0] lag [1:7];
+  logic [7:1] lagging;
+  logic [7:1] far_behind;
+  logic [7:0] frame_start;
+  logic [7:0] pending;
+  logic [1:0] skip [8];
   logic [7:0] mark_now;
-  logic       lane0_start;
-  logic [7:1] lane_start;
-  logic       consume;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -77,7 +78,7 @@ module dmsr_lane_forward (
   end
 
   // ready falls at once with the core reset, which asserts asynchronously
-  assign s_raw_tready = ready & {8{port_reset_n}};
+  assign s_raw_tready = {ready[7:1], ready[0] & lane0_allowed} & {8{port_reset_n}};
   assign transfer     = s_raw_tvalid & s_raw_tready;
 
   // credit return
@@ -122,24 +123,41 @@ module dmsr_lane_forward (
   // rounds
   // A round opens with a transfer on lane 0, or without lane 0 once ready[0]
   // has waited CATCH_UP_WAIT cycles while another lane holds a beat, so a
-  // lane that missed its cycle still gets one when lane 0 has no beat.
-  localparam int CATCH_UP_WAIT = 10;  // over the 7 idle cycles before a 60-cycle lane 0 beat
+  // lane that missed its cycle still gets one when lane 0 has no beat. A beat
+  // that a leading lane first shows in its own cycle waits for the next
+  // round, at most CATCH_UP_WAIT + 53 cycles.
+  localparam int CATCH_UP_WAIT = 9;  // over the 7 idle cycles before a 60-cycle lane 0 beat
 
-  // A round without lane 0 takes only beats without tuser. A beat stays
+  // A round without lane 0 takes beats without tuser, and the tuser beat of
+  // a lane that has yet to begin a frame that lane 0 has begun. A beat stays
   // valid until it transfers, so last cycle's valid will do.
-  assign catch_up_ok = s_raw_tvalid[7:1] & ~s_raw_tuser[7:1];
+  for (genvar lane = 1; lane < 8; lane++) begin : gen_lag
+    assign lagging[lane]    = lag[lane] != 2'd0;
+    assign far_behind[lane] = lag[lane] == 2'd2;
+  end
 
-  // a lane that has begun a frame before lane 0 holds its next tuser beat
-  // until lane 0 has begun that frame too
-  assign frame_waits = ahead & s_raw_tvalid[7:1] & s_raw_tuser[7:1];
+  assign catch_up_ok = s_raw_tvalid[7:1] & (~s_raw_tuser[7:1] | lagging);
 
   always_ff @(posedge clk) begin
     others_valid <= |catch_up_ok;
   end
 
-  assign catch_up    = (idle_count == 4'(CATCH_UP_WAIT)) & others_valid;
-  assign round_start = s_raw_tready[0] & (s_raw_tvalid[0] | catch_up);
+  // Lane 0 does not take a tuser beat that it shows while another lane has
+  // yet to begin lane 0's last frame. Two frames behind, it takes only a beat
+  // without tuser shown a cycle early, so no lane falls further behind.
+  always_ff @(posedge clk) begin
+    if (|far_behind) begin
+      lane0_allowed <= s_raw_tvalid[0] & ~s_raw_tuser[0];
+    end else begin
+      lane0_allowed <= ~(|lagging & s_raw_tvalid[0] & s_raw_tuser[0]);
+    end
+  end
 
+  assign catch_up    = (idle_count == 4'(CATCH_UP_WAIT)) & others_valid;
+  assign round_start = transfer[0] | (ready[0] & port_reset_n & catch_up);
+
+  // a leading lane takes in a round of lane 0 only a beat without tuser that
+  // it showed a cycle early, so it never begins a second frame ahead of lane 0
   always_ff @(posedge clk) begin
     if (!reset_n || !run_q) begin
       ready       <= 8'd0;
@@ -151,10 +169,10 @@ module dmsr_lane_forward (
       // count starts, so no round opens in a cycle with any transfer
       ready[0] <= (&credit_ok) & ~(|transfer) & ~(|slot[6:1]) & ~round_start;
       ready[1] <= round_start & credit_ok[1]
-                & ((transfer[0] & (~frame_waits[1] | s_raw_tuser[0])) | catch_up_ok[1]);
+                & ((transfer[0] & (~ahead[1] | s_raw_tuser[0])) | catch_up_ok[1]);
       for (int lane = 2; lane < 8; lane++) begin
         ready[lane] <= slot[lane-1] & credit_ok[lane]
-                     & ((lane0_round & ~frame_waits[lane]) | catch_up_ok[lane]);
+                     & ((lane0_round & ~ahead[lane]) | catch_up_ok[lane]);
       end
       slot <= {slot[5:1], round_start};
 
@@ -162,7 +180,7 @@ module dmsr_lane_forward (
         lane0_round <= transfer[0];
       end
 
-      if (!s_raw_tready[0] || round_start) begin
+      if (!(ready[0] && port_reset_n) || round_start) begin
         idle_count <= 4'd0;
       end else if (idle_count != 4'(CATCH_UP_WAIT)) begin
         idle_count <= idle_count + 4'd1;
@@ -170,54 +188,80 @@ module dmsr_lane_forward (
     end
   end
 
-  // commit
-  // A lane that begins a frame before lane 0 takes the armed commit itself.
-  // No commit arms until lane 0 has begun that frame too, so every tile
-  // loads its registers at the first beat of the same frame.
-  assign lane0_start = transfer[0] & s_raw_tuser[0];
-  assign consume     = commit_armed & lane0_start;
-  assign lane_start  = transfer[7:1] & s_raw_tuser[7:1];
-
-  assign mark_now[0] = commit_armed;
-  for (genvar lane = 1; lane < 8; lane++) begin : gen_mark
-    assign mark_now[lane] = behind[lane] ? mark[lane] : commit_armed;
-  end
+  // frame begun by lane 0 or by lane k first, level again after every cut
+  assign frame_start = transfer & s_raw_tuser;
 
   always_ff @(posedge clk) begin
-    if (!reset_n || clear_q) begin
-      recorded     <= 8'd0;
-      commit_armed <= 1'b0;
+    if (!reset_n || !run_q) begin
+      ahead <= 7'd0;
+      for (int lane = 1; lane < 8; lane++) begin
+        lag[lane] <= 2'd0;
+      end
     end else begin
-      if (&(recorded | commit_record) && !(|ahead) && !(|lane_start)) begin
-        recorded     <= 8'd0;
-        commit_armed <= 1'b1;
-      end else begin
-        recorded     <= recorded | commit_record;
-        commit_armed <= commit_armed & ~consume;
+      for (int lane = 1; lane < 8; lane++) begin
+        if (frame_start[0]) begin
+          if (ahead[lane]) begin
+            ahead[lane] <= 1'b0;
+          end else begin
+            lag[lane] <= lag[lane] + 2'd1;
+          end
+        end else if (frame_start[lane]) begin
+          if (lagging[lane]) begin
+            lag[lane] <= lag[lane] - 2'd1;
+          end else begin
+            ahead[lane] <= 1'b1;
+          end
+        end
       end
     end
   end
 
-  // frame begun by lane 0 or by lane k first, level again after every cut
+  // commit
+  // The commit applies to the first frame that no lane has begun when it
+  // arms. Each lane counts the frames that it begins before that one, from
+  // its lead on lane 0, and marks the first tuser beat of that frame, so
+  // every tile loads its registers at the first beat of the same frame. A
+  // cut levels the lanes, so a commit that is still pending on any lane
+  // then marks the next frame on every lane.
+  assign commit_armed = |pending;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : gen_mark
+    assign mark_now[lane] = pending[lane] & (skip[lane] == 2'd0);
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset_n || !run_q) begin
-      ahead  <= 7'd0;
-      behind <= 7'd0;
-      mark   <= 7'd0;
-    end else begin
+    if (!reset_n || clear_q) begin
+      recorded <= 8'd0;
+      pending  <= 8'd0;
+      for (int lane = 0; lane < 8; lane++) begin
+        skip[lane] <= 2'd0;
+      end
+    end else if (!run_q) begin
+      if (&(recorded | commit_record) && !(|pending)) begin
+        recorded <= 8'd0;
+        pending  <= 8'hff;
+      end else begin
+        recorded <= recorded | commit_record;
+        pending  <= {8{|pending}};
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        skip[lane] <= 2'd0;
+      end
+    end else if (&(recorded | commit_record) && !(|pending) && !(|frame_start)) begin
+      recorded   <= 8'd0;
+      pending    <= 8'hff;
+      skip[0]    <= {1'b0, |ahead};
       for (int lane = 1; lane < 8; lane++) begin
-        if (lane0_start) begin
-          if (ahead[lane]) begin
-            ahead[lane] <= 1'b0;
+        skip[lane] <= {1'b0, |ahead} + lag[lane] - {1'b0, ahead[lane]};
+      end
+    end else begin
+      recorded <= recorded | commit_record;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (frame_start[lane]) begin
+          if (skip[lane] == 2'd0) begin
+            pending[lane] <= 1'b0;
           end else begin
-            behind[lane] <= 1'b1;
-            mark[lane]   <= consume;
-          end
-        end else if (lane_start[lane]) begin
-          if (behind[lane]) begin
-            behind[lane] <= 1'b0;
-          end else begin
-            ahead[lane] <= 1'b1;
+            skip[lane] <= skip[lane] - 2'd1;
           end
         end
       end
