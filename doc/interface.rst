@@ -475,32 +475,45 @@ The lanes move in rounds. A round starts in the cycle T in which lane 0
 transfers a beat. Lane k may transfer only in cycle T + k of a round, so
 ``s_raw_tready[k]`` for k > 0 is high in that one cycle, and only if tile k
 holds a credit. ``s_raw_tready[0]`` rises once every tile's credit has come
-back and stays high until a round starts. A beat transferred at a port is
+back and stays high until a round starts, unless lane 0 holds a ``tuser``
+beat that it may not yet transfer (below). A beat transferred at a port is
 taken by its tile on arrival, so no beat is queued in the engine, and the
 one-cycle stagger of the lanes is restored by every round, also after a
 stall or a reset.
 
 A lane that is not valid in its cycle transfers its beat in its cycle of the
 next round, and then runs one beat behind lane 0. It catches up in a round
-that starts without lane 0. Such a round starts in cycle T when
-``s_raw_tready[0]`` has been high for 10 cycles without a round and another
-lane held a beat without ``tuser`` in cycle T - 1. In it, lane k transfers
-in T + k only if it held a beat without ``tuser`` in T + k - 1. This holds
-for a lane that is level with lane 0 as well, which then runs one beat
-ahead of it. A beat without ``tuser`` on lane k > 0 is therefore transferred
-at most 62 cycles after it is first valid, or 86 cycles when the round
-before it carried the last beat of a frame on any lane, and the last beats
-of a frame never wait for the next frame.
+that starts without lane 0. Such a round starts in cycle T when every
+tile's credit has been back for 9 cycles without a round and another lane
+held, in cycle T - 1, a beat without ``tuser`` or the ``tuser`` beat of a
+frame that lane 0 has begun. In it, lane k transfers in T + k only if it
+held such a beat in T + k - 1. This holds for a lane that is level with
+lane 0 as well, which then runs one beat ahead of it. A beat without
+``tuser`` on lane k > 0 is therefore transferred at most 62 cycles after it
+is first valid, or 86 cycles when the round before it carried the last beat
+of a frame on any lane, and the last beats of a frame never wait for the
+next frame.
 
-A ``tuser`` beat on lane k > 0 is transferred only in a round that lane 0
-starts. A lane that is ahead of lane 0 begins the next frame in a round
-that carries a beat of lane 0's previous frame (its last beat, for a lane
-one beat ahead), and so before lane 0 does. Until lane 0 has begun that
-frame as well, the lane does not take a ``tuser`` beat that it shows in
-cycle T + k - 1 of a round. It therefore
-stays at most one frame ahead of lane 0, unless it gains a whole frame on
-lane 0 in rounds without lane 0. Register commit states how such a lane
-takes its commit mark.
+A lane leads lane 0 once it has begun a frame that lane 0 has not begun,
+and lags it while lane 0 has begun a frame that the lane has not. The
+engine keeps every lane within one frame ahead of lane 0 and two frames
+behind it:
+
+* A leading lane transfers in a round that lane 0 starts only a beat
+  without ``tuser`` that it held in cycle T + k - 1, so it begins no further
+  frame until lane 0 has begun the one that it leads in. A beat that it
+  first shows in its own cycle waits for the next round, within the bounds
+  above.
+* Lane 0 does not transfer a ``tuser`` beat that it holds valid while
+  another lane lags: ``s_raw_tready[0]`` is low from the cycle after the
+  beat is first valid until every lane has begun lane 0's last frame, in
+  rounds without lane 0 if need be. A ``tuser`` beat that lane 0 first
+  shows in a cycle with ``s_raw_tready[0]`` high is transferred, and a lane
+  may then lag by two frames. While one does, lane 0 transfers only a beat
+  without ``tuser`` that it held in the previous cycle.
+
+The front end therefore sends every frame on every lane. A lane that sends
+no frame stops lane 0 at the first beat of one of the next two frames.
 
 With every lane held valid, rounds start every 53 cycles. With the front end
 sending lane k one cycle after lane k - 1 every 60 cycles, every beat is
@@ -517,7 +530,7 @@ beat that the lane still holds valid. The events leave every lane level
 with lane 0. A held beat without ``tuser`` is
 transferred in the first round after the event and dropped by its tile
 without a flag, because it comes before the tile's first ``tuser`` beat. If
-lane 0 presents no beat in the 10 cycles after ``s_raw_tready[0]`` rises,
+lane 0 presents no beat in the 9 cycles after ``s_raw_tready[0]`` rises,
 that round starts without lane 0 and the lanes stay in step. Otherwise the
 lane runs one beat behind lane 0 until it catches up as above, at the latest
 after the frame's last beat. A held ``tuser`` beat is transferred in the
@@ -610,19 +623,23 @@ every tile. The host therefore ends a set of register writes with a write
 of any data to address 0x0FF with target 15 (COMMIT). Each tile station
 takes this write in its place in the order of writes, and records that it
 has passed. Once all eight stations have recorded it, the top arms the
-commit, but not while a lane has begun a frame that lane 0 has not begun.
-The armed commit applies to the next frame that lane 0 begins. The top sets
+commit in a cycle in which no lane begins a frame, and only after every lane
+has taken the mark of the previous commit. The armed commit applies to the
+first frame that no lane has begun when it arms: lane 0's next frame, or
+the one after it while a lane leads lane 0 (see Raw lanes). The top sets
 the commit mark (``s_raw_tlast``) on the first ``tuser`` beat of that frame
-on every lane, and clears the commit when lane 0 transfers its one. A lane
-that begins the frame before lane 0 (see Raw lanes) takes the mark from the
-armed commit, and a lane that begins it after lane 0 takes it as lane 0 did.
-Every tile therefore loads its staging registers at the first beat of the
-same frame. A COMMIT sent to a single tile records only in that station.
+on every lane, whenever the lane begins it, and clears the commit when the
+last lane has transferred its one. Every tile therefore loads its staging
+registers at the first beat of the same frame, at most two frames of lane 0
+after the commit arms. A COMMIT sent to a single tile records only in that
+station.
 
 Registers written without a COMMIT stay staged. A commit that is armed, and
 COMMIT writes that stations have recorded, are cleared by ``rst_n``, the tile
 reset command and a rail loss, but not by a commanded power-down, so the
-host sends a COMMIT only after the register writes that it commits. After power-up or the tile
+host sends a COMMIT only after the register writes that it commits. A
+commit that is armed across a commanded power-down marks the first frame
+after it on every lane. After power-up or the tile
 reset command the active registers hold their reset values, so a stream is
 started by writing the registers and a COMMIT, then sending the first frame.
 
@@ -655,7 +672,7 @@ Top registers
      - read
      - [2:0], [3], [4]
      -
-     - power state, rail seen up, commit armed
+     - power state, rail seen up, commit armed (until every lane has taken its mark)
    * - 0x003
      - ERROR
      - read, write 1 to clear

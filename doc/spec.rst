@@ -560,24 +560,37 @@ every credit is seen.
 
 A round also starts without lane 0, so that a lane that missed its cycle
 catches up and the last beats of a frame never wait for the next frame
-(*Portumna-DMSR interface*, Raw lanes). It starts once ``s_raw_tready[0]``
-has been high for ``CATCH_UP_WAIT`` = 10 cycles while another lane holds a
-beat without ``tuser``. The 10 cycles lie over the 7 that a 60-cycle front
-end leaves between ``s_raw_tready[0]`` rising at T + 53 and lane 0's next
-beat at T + 60, so that pattern never starts a round without lane 0. In such
-a round lane k is ready in T + k only if it held a beat without ``tuser`` in
-T + k - 1, whether it is behind lane 0 or level with it.
+(*Portumna-DMSR interface*, Raw lanes). It starts once ``ready[0]``, the
+round logic's own ready of lane 0, has been high for ``CATCH_UP_WAIT`` = 9
+cycles while another lane holds a beat that such a round may take. The 9
+cycles lie over the 7 that a 60-cycle front end leaves between
+``s_raw_tready[0]`` rising at T + 53 and lane 0's next beat at T + 60, so
+that pattern never starts a round without lane 0. In such a round lane k is
+ready in T + k only if it held in T + k - 1 a beat without ``tuser``, or
+the ``tuser`` beat of a frame that lane 0 has begun.
 
-A lane that is ahead of lane 0 begins a frame before lane 0 does, so the
-round logic keeps two flags for each lane k > 0: ``ahead`` (lane k began the
-current frame first) and ``behind`` (lane 0 did). A lane that begins a frame
-first takes ``commit_armed`` as its commit mark, and one that begins it
-after lane 0 takes the mark that lane 0 took, kept in ``mark``. The commit
-does not arm while any ``ahead`` flag is set or any lane begins a frame, so
-the commit that a leading lane took is the one that lane 0 takes. A lane
-with ``ahead`` set is not ready for a ``tuser`` beat that it shows in
-T + k - 1, which keeps it within one frame of lane 0. The flags clear when
-the tiles stop running, because every cut restarts the lanes with a frame.
+The round logic counts, for each lane k > 0, the frames by which it leads
+lane 0 (``ahead``, 0 or 1) or lags it (``lag``, 0 to 2), from the ``tuser``
+transfers (``frame_start``). A leading lane is ready in a round of lane 0
+only for a beat without ``tuser`` held in T + k - 1, so its lead never
+reaches two frames. A beat that it first shows in T + k therefore waits up
+to 9 + 53 = 62 cycles, which sets ``CATCH_UP_WAIT``. ``lane0_allowed``
+masks ``s_raw_tready[0]``: it is low in the cycle after lane 0 shows a
+``tuser`` beat while any lane lags, and while a lane lags by two frames it
+is high only in the cycle after lane 0 shows a beat without ``tuser``. The
+counts clear when the tiles stop running, because every cut restarts the
+lanes with a frame.
+
+The commit is held per lane in ``pending`` and ``skip``. It arms once every
+station has recorded the COMMIT, no lane is pending and no lane begins a
+frame in that cycle. Arming sets every ``pending`` bit and gives lane k the
+number of frames that it begins before the marked one, the largest lead M
+(0 or 1) plus its own lag less its own lead (lane 0 takes M). Each
+``tuser`` transfer of a lane counts its ``skip`` down, or, at zero, carries
+the mark and clears its ``pending`` bit. ``commit_armed`` (STATUS[4]) is
+the OR of the ``pending`` bits. When the tiles stop running without a clear,
+a commit still pending on any lane is set pending on every lane with no
+frame to skip, so that it marks the first frame after the restart.
 
 The merge is two chains. The north chain collects tiles 0 to 3 and the
 south chain tiles 4 to 7, and they meet at a final stage ahead of the
@@ -2051,8 +2064,9 @@ in the run record.
        ``u_station_7/u_loader/write_dropped`` to ``write_dropped_any``, one
        register that collected all eight stations across the die.
    * - A round of the lanes also starts without lane 0, once
-       ``s_raw_tready[0]`` has been high for 10 cycles while another lane
-       holds a beat without ``tuser`` (dmsr_lane_forward).
+       the round logic has been ready for lane 0 for 10 cycles while another
+       lane holds a beat without ``tuser`` (dmsr_lane_forward; 9 cycles from
+       commit 79353fb, below).
      - A lane that missed its cycle stayed one beat behind lane 0, and its
        last beat of a frame waited for the next frame (``dmsr_top_tb``
        runs ``lane_late`` and ``lane_held``).
@@ -2076,6 +2090,14 @@ in the run record.
      - Lanes 1 to 7, one beat ahead of lane 0 after a round without lane 0,
        began the next frame without the mark, and their tiles computed it
        with the previous registers (``dmsr_top_tb`` run ``lane_ahead``).
+   * - Each lane's lead on lane 0 (0 or 1 frame) and lag (0 to 2 frames) are
+       counted and bounded through ``s_raw_tready``; the commit marks, on
+       each lane, the first frame that no lane had begun when it armed, and
+       a round without lane 0 waits 9 cycles (dmsr_lane_forward, commit
+       79353fb).
+     - A COMMIT never armed while lanes 1 to 7 led lane 0 by a frame, and a
+       lane more than a frame behind took a later frame's mark
+       (``dmsr_top_tb`` runs ``commit_lead`` and ``commit_lag``).
 
 Release
 -------
