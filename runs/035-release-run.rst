@@ -84,20 +84,19 @@ The second session started at once and repeated the first one's marker
 counts through 90% of its first iteration (4,578 markers) when the run was
 stopped.
 
-State at the end of the session
--------------------------------
+State at the stop
+-----------------
 
 The session ended 5 h 50 min after its start, with the top's ECO in its
-second route session, so the run was stopped there. Not reached: the end
-of the top's ECO, the hand-off, sign-off of either level, and the own
-checks. No sign-off figure of this run exists yet.
-
-The ECO stage is stamped only when it ends, so a later session reruns it
-from its start (about three hours on this machine) and then the hand-off,
-sign-off and own checks: ``make signoff RUN=035 SIGNOFF_RECORD=1`` in a
-clone of a commit that changes no file a stage reads (any commit up to the
-one that lands with this record), with build/ on the run's cache folder.
-Every stage up to the top's finishing is then up to date by content.
+second route session, so the run was stopped there. A later session
+started the run again in a clean clone of 8976bf3 with build/ on the same
+cache folder: every stage up to the top's finishing was up to date by
+content, and the ECO ran from its start (same estimate as above). It was
+stopped in the ECO's first route session when commit 79353fb changed the
+top's RTL again (the lanes' lead and lag, and the commit marked per lane).
+The hand-off, sign-off of either level and the own checks were not reached,
+so this run has no sign-off figure, and its top is not part of any result.
+Run 036 takes over its build folder.
 
 CI
 --

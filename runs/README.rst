@@ -410,8 +410,9 @@ the same results.
      - both
      - 401acbf (release run, stopped in the top's ECO)
      - tile up to date by content (run 034's); top routed to 0
-       violations, its ECO in its second route session at the end of the
-       session; record runs/035-release-run.rst
+       violations, its ECO started again in a later session and stopped in
+       its route, superseded by the RTL change of run 036; record
+       runs/035-release-run.rst
      - +12.2 (top ECO estimate)
      -
      - +10.0 (top ECO estimate)
