@@ -342,6 +342,7 @@ test-model:
 	python3 model/gen_cases.py --check
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 	tests/run_sram_model.sh
+	tests/run_lane_forward.sh
 
 # the top's routing ranges (flow/dmsr_top/layers.tcl) on the floorplanned tile, with two bad inputs
 test-layers: tile-floorplan

@@ -252,7 +252,7 @@ Python 3 with NumPy and pytest.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: model and case checks, own check self-tests (with the top's routing ranges on the floorplanned tile), the rail-fall proof, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile through global placement with the floorplan check (the placed tile's utilisation within the band from which run 032's tile grew to 53 +/- 0.5% routed, and the die's aspect, whose miss is listed in signoff/pending), and `signoff run --early` at both levels |
+| `make test` | the CI run: model and case checks, a random front end on the lane logic (`tests/run_lane_forward.sh`: lead and lag bounds and the commit mark on one frame of every lane, 100 seeds, and one bad input), own check self-tests (with the top's routing ranges on the floorplanned tile), the rail-fall proof, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile through global placement with the floorplan check (the placed tile's utilisation within the band from which run 032's tile grew to 53 +/- 0.5% routed, and the die's aspect, whose miss is listed in signoff/pending), and `signoff run --early` at both levels |
 | `make tile-final`, `make top-final` | each level through routing to GDS; the top takes the routed tile's views, one corner a session |
 | `make signoff` | both levels to GDS and the hand-off, then `signoff run` on each beside `make own-checks` (hours; outside CI; `SIGNOFF_RECORD=1` records the verdicts in runs/signoff.csv) |
 | `make own-checks` | the own scripts on the routed levels: SLVT share, clamps, floorplan (utilisation routed, aspect of the die), channels, clock report and flat timing (both corners, each run even when the other fails), the tile's views against flat timing, scan shift, four-state netlist run, IR drop at 1.25 times the workload power |
