@@ -66,8 +66,8 @@
     "plusargs": [
       "+test=workload",
       "+test=peak",
-      "+test=stagger,lane_late",
-      "+test=commit,lane_ahead",
+      "+test=stagger,lane_late,commit_lag",
+      "+test=commit,lane_ahead,commit_lead",
       "+test=rst_n,reset_clk_stop",
       "+test=ring_reset",
       "+test=pulses",

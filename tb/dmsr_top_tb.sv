@@ -3,6 +3,8 @@ module dmsr_top_tb;
   localparam int tiles = 8;
   localparam int latency = 71;
   localparam int round_cycles = 53;
+  localparam int catch_up_wait = 9;
+  localparam int beat_spacing = 45;
   localparam int ring_latency = 9;
   localparam int columns = 246;
   localparam int beat_max = 8192;
@@ -110,6 +112,8 @@ module dmsr_top_tb;
   logic [79:0] writes_b [0:write_max-1];
   logic [159:0] beats [0:beat_max-1];
   logic [127:0] blocks [0:tiles*block_max-1];
+  logic [159:0] case_beats [0:beat_max-1];
+  logic [127:0] case_blocks [0:tiles*block_max-1];
   int write_count = 0;
   int write_b_count = 0;
   int beat_count = 0;
@@ -155,6 +159,7 @@ module dmsr_top_tb;
   localparam int plain_bound = 62;
   localparam int catch_up_bound = 86;
   logic [7:0] age_reported = '0;
+  logic catch_up_reported = 1'b0;
   int handshakes = 0;
   int slot_release [0:beat_max-1];
   int release_id [0:beat_max-1];
@@ -168,8 +173,13 @@ module dmsr_top_tb;
   logic [132:0] held_word = '0;
   logic [7:0] ready_previous = '0;
   int ready0_run = 0;
-  logic [7:0] plain_last = '0;
-  logic [7:0] plain_before = '0;
+  logic [7:0] held_last = '0;
+  logic [7:1] catch_up_last = '0;
+  logic [7:1] catch_up_before = '0;
+  logic ready0_history [16];
+  logic kept_history [16];
+  logic [7:1] catch_up_history [16];
+  int frames_begun [tiles];
   logic round_without_lane0 = 1'b0;
   logic round_known = 1'b0;
   logic round_ends_frame = 1'b0;
@@ -298,12 +308,12 @@ module dmsr_top_tb;
     end
   end
 
-  // Rounds follow each other by 53 cycles, or by 63 for a round without lane 0, unless the earlier
+  // Rounds follow each other by 53 cycles, or by 62 for a round without lane 0, unless the earlier
   // round carried the last beat of a frame. That case is bounded only through the lane waits.
   task automatic open_round(input int start, input logic with_lane0);
     int gap;
     gap = start - round_start;
-    if (exact_rounds != 0 && round_known && !round_ends_frame && gap != (with_lane0 ? round_cycles : round_cycles + 10))
+    if (exact_rounds != 0 && round_known && !round_ends_frame && gap != (with_lane0 ? round_cycles : round_cycles + catch_up_wait))
       fail($sformatf("round %s lane 0 started %0d cycles after the last one", with_lane0 ? "with" : "without", gap));
     round_known = exact_rounds != 0;
     round_before_ended_frame = round_ends_frame;
@@ -312,11 +322,49 @@ module dmsr_top_tb;
     round_without_lane0 = !with_lane0;
   endtask
 
+  // A round without lane 0 that starts while s_raw_tready[0] is low shows only in the readies of the
+  // other lanes, so it is checked when the first of them rises. Its credits cannot be seen, so only a
+  // lower bound on its start holds: the tile spacing of 45 cycles and the 9-cycle wait.
+  task automatic learn_round(input int start);
+    if (steady != 0) begin
+      if (!kept_history[start % 16])
+        fail($sformatf("round without lane 0 in cycle %0d while s_raw_tready[0] was low and lane 0 was not held", start));
+      if (catch_up_history[(start - 1) % 16] == 0)
+        fail($sformatf("round without lane 0 in cycle %0d with no beat for it held in the cycle before", start));
+      if (start - round_start < beat_spacing + catch_up_wait)
+        fail($sformatf("round without lane 0 started %0d cycles after the last one", start - round_start));
+    end
+    open_round(start, 1'b0);
+  endtask
+
+  // lead and lag of lane k on lane 0, in frames begun
+  function automatic int lead(input int k);
+    return frames_begun[k] - frames_begun[0];
+  endfunction
+
+  function automatic int lane_lagging();
+    for (int k = 1; k < tiles; k++)
+      if (lead(k) < 0)
+        return k;
+    return 0;
+  endfunction
+
+  function automatic int lane_two_behind();
+    for (int k = 1; k < tiles; k++)
+      if (lead(k) <= -2)
+        return k;
+    return 0;
+  endfunction
+
   // monitor
   always @(posedge clk) begin
     logic [19:0] fields;
     logic transfer;
+    logic excused;
+    logic kept;
     int index;
+    int lagging;
+    int two_behind;
 
     if (cycle_limit != 0 && cycle >= cycle_limit)
       fail("watchdog");
@@ -339,14 +387,42 @@ module dmsr_top_tb;
       core_quiet = core_quiet - 1;
     end
 
+    // Every event that cuts the rounds leaves the lanes level, and the run marks each one unsteady.
+    if (!rst_n || !tile_pwr_req || steady == 0)
+      for (int k = 0; k < tiles; k++)
+        frames_begun[k] = 0;
+    lagging = lane_lagging();
+    two_behind = lane_two_behind();
+
+    // Lane 0 is kept from a round while it holds a tuser beat and a lane lags, and while a lane lags
+    // by two frames unless it held a beat without tuser in the previous cycle.
+    kept = (held_last[0] && s_raw_tuser[0] && lagging != 0)
+           || (two_behind != 0 && !(held_last[0] && !s_raw_tuser[0]));
+
     // A fall of s_raw_tready[0] without a transfer on lane 0 ends a round that started without lane 0
-    // in the previous cycle T. It needs s_raw_tready[0] high for 10 cycles before T and a beat
-    // without tuser held on another lane in T - 1.
-    if (ready_previous[0] && !s_raw_tready[0] && rst_n) begin
-      if (ready0_run >= 11 && plain_before[7:1] != 0)
-        open_round(cycle - 1, 1'b0);
-      else if (core_reset_seen && steady != 0)
-        fail("s_raw_tready[0] fell without a round");
+    // in the previous cycle T. It needs s_raw_tready[0] high from T - 9 on and, in T - 1, a beat held
+    // on another lane that such a round takes. Once both hold, the round must start.
+    if (ready_previous[0] && rst_n) begin
+      if (!s_raw_tready[0]) begin
+        if (ready0_run >= catch_up_wait + 1 && catch_up_before != 0)
+          open_round(cycle - 1, 1'b0);
+        else if (core_reset_seen && steady != 0)
+          fail("s_raw_tready[0] fell without a round");
+      end else if (ready0_run >= catch_up_wait + 1 && catch_up_before != 0 && core_reset_seen && steady != 0
+                   && !catch_up_reported) begin
+        fail($sformatf("no round without lane 0 in cycle %0d, after 10 cycles of s_raw_tready[0] and a beat held for it", cycle - 1));
+        catch_up_reported = 1'b1;
+      end
+    end
+
+    if (core_reset_seen && rst_n) begin
+      for (int k = 1; k < tiles; k++) begin
+        if (s_raw_tready[k] && cycle != round_start + k) begin
+          if (cycle - k > round_start + tiles - 1 && !ready0_history[(cycle - k) % 16])
+            learn_round(cycle - k);
+          break;
+        end
+      end
     end
 
     if (core_reset_seen) begin
@@ -364,12 +440,14 @@ module dmsr_top_tb;
 
     // A presented beat stays valid until it is transferred, which must happen within wait_bound
     // cycles. A beat without tuser on lanes 1 to 7 must transfer within plain_bound cycles, or
-    // catch_up_bound when the round before its own carried the last beat of a frame.
+    // catch_up_bound when the round before its own carried the last beat of a frame. A tuser beat
+    // waits without bound while its lane leads, and while lane 0 is held for a lagging lane.
     for (int k = 0; k < tiles; k++) begin
       if (s_raw_tvalid[k] && s_raw_tready[k] && wait_bound != 0 && k > 0 && !s_raw_tuser[k]
           && lane_age[k] > (round_before_ended_frame ? catch_up_bound : plain_bound))
         fail($sformatf("lane %0d beat %0d transferred %0d cycles after it was first valid", k, lane_slot[k], lane_age[k]));
-      if (!s_raw_tvalid[k] || s_raw_tready[k] || wait_bound == 0) begin
+      excused = s_raw_tuser[k] && (k == 0 ? lagging != 0 : lead(k) > 0 || kept);
+      if (!s_raw_tvalid[k] || s_raw_tready[k] || wait_bound == 0 || excused) begin
         lane_age[k] = 0;
         age_reported[k] = 1'b0;
       end else begin
@@ -404,8 +482,34 @@ module dmsr_top_tb;
         end
       end else if (cycle != round_start + k) begin
         fail($sformatf("lane %0d transferred %0d cycles after lane 0", k, cycle - round_start));
-      end else if (round_without_lane0 && fields[16]) begin
-        fail($sformatf("lane %0d transferred a tuser beat in a round without lane 0", k));
+      end
+
+      // lead and lag rules
+      if (steady != 0 && core_reset_seen) begin
+        if (k == 0 && s_raw_tuser[0] && held_last[0] && lagging != 0)
+          fail($sformatf("lane 0 transferred a tuser beat that it held while lane %0d lagged", lagging));
+        if (k == 0 && two_behind != 0 && (s_raw_tuser[0] || !held_last[0]))
+          fail($sformatf("lane 0 transferred a %s while lane %0d lagged by two frames",
+                         s_raw_tuser[0] ? "tuser beat" : "beat that it had not held", two_behind));
+        if (k > 0 && !round_without_lane0 && lead(k) > 0 && (s_raw_tuser[k] || !held_last[k]))
+          fail($sformatf("lane %0d transferred a %s in a round of lane 0 while it led", k,
+                         s_raw_tuser[k] ? "tuser beat" : "beat that it had not held"));
+        if (k > 0 && round_without_lane0 && !held_last[k])
+          fail($sformatf("lane %0d transferred a beat that it had not held in a round without lane 0", k));
+        if (k > 0 && round_without_lane0 && s_raw_tuser[k] && lead(k) >= 0)
+          fail($sformatf("lane %0d transferred a tuser beat in a round without lane 0 while it did not lag", k));
+      end
+      if (s_raw_tuser[k]) begin
+        frames_begun[k] = frames_begun[k] + 1;
+        if (steady != 0 && core_reset_seen) begin
+          for (int j = 1; j < tiles; j++)
+            if (lead(j) < -2)
+              fail($sformatf("lane %0d lags lane 0 by %0d frames", j, -lead(j)));
+          if (k > 0 && lead(k) > 1)
+            fail($sformatf("lane %0d leads lane 0 by %0d frames", k, lead(k)));
+        end
+        lagging = lane_lagging();
+        two_behind = lane_two_behind();
       end
       if (check_first_cycle != 0 && valid_since[k] != cycle && !fields[16])
         fail($sformatf("lane %0d slot %0d waited %0d cycles", k, index, cycle - valid_since[k]));
@@ -434,8 +538,15 @@ module dmsr_top_tb;
     end
     ready_previous = s_raw_tready & ~(s_raw_tvalid & s_raw_tready);
     ready0_run = s_raw_tready[0] ? ready0_run + 1 : 0;
-    plain_before = plain_last;
-    plain_last = s_raw_tvalid & ~s_raw_tuser;
+    held_last = s_raw_tvalid & ~(s_raw_tvalid & s_raw_tready);
+
+    // beats that a round without lane 0 takes: no tuser, or the tuser beat of a lagging lane
+    catch_up_before = catch_up_last;
+    for (int k = 1; k < tiles; k++)
+      catch_up_last[k] = held_last[k] && (!s_raw_tuser[k] || lead(k) < 0);
+    ready0_history[cycle % 16] = s_raw_tready[0];
+    kept_history[cycle % 16] = kept;
+    catch_up_history[cycle % 16] = catch_up_last;
 
     check_blocks_now();
     check_rail_now();
@@ -618,6 +729,35 @@ module dmsr_top_tb;
           second_block[k] = second_block[k] + 1;
     end
     $display("case %s: %0d beats a lane, %0d blocks a tile, height %0d", name, beat_count, block_count[0], meta[10]);
+  endtask
+
+  // Each letter of order is one frame of the run, a for the first frame of the case and b for its
+  // second. Both must be equally long.
+  task automatic arrange_frames(input string order);
+    int frame_beats;
+    int source;
+    frame_beats = second_frame;
+    if (frame_beats == 0 || beat_count != 2 * frame_beats || order.len() * frame_beats > beat_max)
+      fail("case cannot be arranged in frames");
+    for (int k = 0; k < tiles; k++)
+      if (block_count[k] != 2 * second_block[k] || order.len() * second_block[k] > block_max)
+        fail("case cannot be arranged in frames");
+    for (int i = 0; i < beat_count; i++)
+      case_beats[i] = beats[i];
+    for (int i = 0; i < tiles * block_max; i++)
+      case_blocks[i] = blocks[i];
+
+    for (int f = 0; f < order.len(); f++) begin
+      source = order[f] == "a" ? 0 : 1;
+      for (int i = 0; i < frame_beats; i++)
+        beats[f * frame_beats + i] = case_beats[source * frame_beats + i];
+      for (int k = 0; k < tiles; k++)
+        for (int i = 0; i < second_block[k]; i++)
+          blocks[k * block_max + f * second_block[k] + i] = case_blocks[k * block_max + source * second_block[k] + i];
+    end
+    beat_count = order.len() * frame_beats;
+    for (int k = 0; k < tiles; k++)
+      block_count[k] = order.len() * second_block[k];
   endtask
 
   // ring access
@@ -1825,6 +1965,126 @@ module dmsr_top_tb;
     check_clean();
   endtask
 
+  task automatic expect_commit_armed(input logic armed, input string when);
+    logic [63:0] read;
+    ring_read(register_status, read);
+    if (read[4] !== armed)
+      fail($sformatf("STATUS[4] reads %0d %s", read[4], when));
+  endtask
+
+  // Lane 0 sends each beat of its first frame 130 cycles after its last transfer, so that two rounds
+  // without lane 0 come between two of its rounds. Lanes 1 to 7 begin the second frame while lane 0
+  // is in its first and reach the third before lane 0 ends it. Set b and its COMMIT follow once they
+  // lead. The commit must arm while they lead and apply to the third frame on every lane, the first
+  // that no lane has begun.
+  task automatic run_commit_lead();
+    int frame_beats;
+    int ahead;
+    bring_up("two_short");
+    arrange_frames("aab");
+    frame_beats = second_frame;
+    cycle_limit = cycle + 600000;
+    wait_bound = 200;
+    eager_lanes = 8'hfe;
+    start(0, beat_count - 1, 130, 0);
+
+    // set b once every other lane leads by a frame
+    do begin
+      @(negedge clk);
+      ahead = 0;
+      for (int k = 1; k < tiles; k++)
+        if (lead(k) > 0)
+          ahead = ahead + 1;
+    end while (ahead != tiles - 1 && lane_slot[0] < frame_beats);
+    if (ahead != tiles - 1)
+      fail("lanes 1 to 7 never led lane 0 by a frame");
+    load_b(1);
+    wait_armed();
+    if (lane_slot[0] >= frame_beats)
+      fail("commit of set b armed only after lane 0 ended its first frame");
+
+    // lane 0 at full rate from its second frame on
+    wait_slot(frame_beats - 1);
+    pace = 1;
+    for (int k = 1; k < tiles; k++)
+      if (lane_slot[k] != 2 * frame_beats)
+        fail($sformatf("lane %0d at beat %0d as lane 0 ends its first frame", k, lane_slot[k]));
+    wait_slot(frame_beats + 200);
+    expect_commit_armed(1'b1, "while lane 0 has yet to take its commit mark");
+    wait_slot(2 * frame_beats + 1);
+    wait_cycles(200);
+    expect_commit_armed(1'b0, "after every lane has taken its commit mark");
+
+    finish_stream_within(frame_beats * round_cycles + 2000);
+    wait_bound = 0;
+    eager_lanes = '0;
+    drain();
+    check_blocks(1);
+    check_clean();
+  endtask
+
+  // Lane 3 stops after its transfer in round 100 of the first frame, and set b and its COMMIT are
+  // sent early in that frame. Lane 0 must then stop at the first beat of its third frame until
+  // lane 3 has begun its second, and that frame must carry the commit on lane 3 as on every other.
+  // The run ends with lane 3's second frame, so lane 3 sends no third.
+  task automatic run_commit_lag();
+    int frame_beats;
+    int deadline;
+    int count;
+    bring_up("two_short");
+    arrange_frames("abb");
+    frame_beats = second_frame;
+    cycle_limit = cycle + 600000;
+    wait_bound = 200;
+    late_lane = 3;
+    late_slot = 99;
+    late_rise = 100000000;
+    start(0, beat_count - 1, 0, 0);
+    wait_slot(20);
+    load_b(1);
+    wait_armed();
+    if (lane_slot[0] >= frame_beats)
+      fail("commit of set b armed only after the first frame");
+
+    // lane 0 begins its third frame, or waits at its first beat
+    while (lane_slot[0] <= 2 * frame_beats
+           && !(lane_slot[0] == 2 * frame_beats && lane_waiting[0] && cycle - valid_since[0] > 500))
+      @(negedge clk);
+    if (lane_slot[0] != 2 * frame_beats)
+      fail($sformatf("lane 0 began its third frame while lane 3 was at beat %0d of its first", lane_slot[3]));
+    if (lane_slot[3] != late_slot + 1)
+      fail($sformatf("lane 3 at beat %0d, expected %0d", lane_slot[3], late_slot + 1));
+    expect_commit_armed(1'b1, "while lane 3 has yet to take its commit mark");
+
+    // lane 3 again, to the end of its second frame
+    late_slot = 2 * frame_beats - 1;
+    lane_resume[3] = cycle + 1;
+    while (lane_slot[3] <= frame_beats)
+      @(negedge clk);
+    wait_cycles(200);
+    expect_commit_armed(1'b0, "after every lane has taken its commit mark");
+
+    deadline = cycle + 4 * frame_beats * round_cycles;
+    do begin
+      @(negedge clk);
+      count = 0;
+      for (int k = 0; k < tiles; k++)
+        if (lane_slot[k] != (k == 3 ? 2 * frame_beats : beat_count))
+          count = count + 1;
+    end while (count != 0 && cycle < deadline);
+    for (int k = 0; k < tiles; k++)
+      if (lane_slot[k] != (k == 3 ? 2 * frame_beats : beat_count))
+        fail($sformatf("lane %0d stopped at beat %0d", k, lane_slot[k]));
+    stream_on = 0;
+    wait_bound = 0;
+    late_lane = -1;
+    drain();
+    for (int k = 0; k < tiles; k++)
+      if (block_next[k] != (k == 3 ? 2 * second_block[k] : block_count[k]))
+        fail($sformatf("tile %0d gave %0d blocks", k, block_next[k]));
+    check_clean();
+  endtask
+
   // bench state back to its start, for the next run of a list
   task automatic clear_bench();
     stream_on = 0;
@@ -1845,6 +2105,7 @@ module dmsr_top_tb;
     wait_bound = 0;
     late_lane = -1;
     exact_rounds = 0;
+    catch_up_reported = 1'b0;
     m_rgb_tready = 1'b1;
     @(negedge clk);
     for (int k = 0; k < tiles; k++)
@@ -1897,11 +2158,20 @@ module dmsr_top_tb;
       run_out_hold();
     else if (name == "reset_clk_stop")
       run_reset_clk_stop();
+    else if (name == "commit_lead")
+      run_commit_lead();
+    else if (name == "commit_lag")
+      run_commit_lag();
     else
       fail({"unknown test ", name});
   endtask
 
   initial begin
+    for (int i = 0; i < 16; i++) begin
+      ready0_history[i] = 1'b0;
+      kept_history[i] = 1'b0;
+      catch_up_history[i] = '0;
+    end
     for (int i = 0; i < beat_max; i++) begin
       slot_release[i] = 0;
       release_id[i] = 0;
@@ -1914,6 +2184,7 @@ module dmsr_top_tb;
       lane_last_time[k] = -1000;
       lane_resume[k] = 0;
       lane_age[k] = 0;
+      frames_begun[k] = 0;
       block_count[k] = 0;
       second_block[k] = 0;
     end
