@@ -74,7 +74,7 @@
       "+test=power",
       "+test=rail_loss,lane_held",
       "+test=rail_glitch",
-      "+test=tile_reset",
+      "+test=tile_reset,cut_tuser",
       "+test=errors,out_hold"
     ]
   },

@@ -140,6 +140,7 @@ module dmsr_top_tb;
   int late_slot = -1;
   int late_rise = 0;
   int lane_resume [tiles];
+  int lane_stop [tiles];
   int exact_rounds = 0;
 
   // bench state, written on the rising edge (lane_slot and block_next also by the sequence while idle)
@@ -287,7 +288,7 @@ module dmsr_top_tb;
       logic present;
       int index;
       index = lane_slot[k];
-      present = stream_on != 0 && index <= stream_last && lane_mask[k] && cycle >= lane_resume[k];
+      present = stream_on != 0 && index <= stream_last && index <= lane_stop[k] && lane_mask[k] && cycle >= lane_resume[k];
       if (present && pace != 0 && !eager_lanes[k])
         present = release_id[index] == stream_id && cycle >= slot_release[index] + k;
       fields = present ? beats[index][20 * k +: 20] : 20'h0;
@@ -618,6 +619,20 @@ module dmsr_top_tb;
           second_block[k] = second_block[k] + 1;
     end
     $display("case %s: %0d beats a lane, %0d blocks a tile, height %0d", name, beat_count, block_count[0], meta[10]);
+  endtask
+
+  // the first frame once more after the last, for a run that needs a third frame
+  task automatic repeat_first_frame();
+    if (beat_count + second_frame > beat_max)
+      fail("case larger than the bench arrays");
+    for (int i = 0; i < second_frame; i++)
+      beats[beat_count + i] = beats[i];
+    for (int k = 0; k < tiles; k++) begin
+      for (int i = 0; i < second_block[k]; i++)
+        blocks[k * block_max + block_count[k] + i] = blocks[k * block_max + i];
+      block_count[k] = block_count[k] + second_block[k];
+    end
+    beat_count = beat_count + second_frame;
   endtask
 
   // ring access
@@ -1732,6 +1747,110 @@ module dmsr_top_tb;
     check_clean();
   endtask
 
+  // The rail falls while lanes 1 to 7, one beat ahead, hold the tuser beats of the second frame and
+  // lane 0 holds its last beat of the first. The held beats go in the first round after the power-up,
+  // before a COMMIT can arm, so no tile computes the second frame and the COMMIT applies to the third.
+  task automatic run_cut_tuser();
+    logic [63:0] read;
+    int fall;
+    int third;
+    int count;
+    bring_up("two_short");
+    repeat_first_frame();
+    third = 2 * second_frame;
+    wait_bound = 200;
+    exact_rounds = 1;
+    late_lane = 0;
+    late_slot = second_frame - 40;
+    late_rise = 11;
+    start(0, beat_count - 1, 0, 0);
+
+    // the cut, between the rounds of lane 0's last two beats of the first frame
+    wait_slot(second_frame - 1);
+    fall = round_start + 20;
+    while (cycle < fall)
+      @(negedge clk);
+    if (s_raw_tvalid != 8'hff || s_raw_tuser != 8'hfe || lane_slot[0] != second_frame - 1)
+      fail($sformatf("lanes %b valid with tuser %b at the cut, lane 0 at beat %0d", s_raw_tvalid, s_raw_tuser,
+                     lane_slot[0]));
+    for (int k = 1; k < tiles; k++)
+      if (lane_slot[k] != second_frame)
+        fail($sformatf("lane %0d holds beat %0d at the cut", k, lane_slot[k]));
+    steady = 0;
+    blocks_optional = 1;
+    irq_allowed = 1;
+    wait_bound = 0;
+    exact_rounds = 0;
+    late_lane = -1;
+    block_mask = '0;
+    lane_stop[0] = second_frame - 1;
+    for (int k = 1; k < tiles; k++)
+      lane_stop[k] = second_frame;
+    rail_drop = 1'b1;
+    wait_cycles(50);
+    rail_drop = 1'b0;
+    wait_request(1'b0);
+    while (tile_pwr_ok)
+      @(negedge clk);
+    expect_register(register_error, 64'h2, 64'h1f);
+    expect_register(register_drop_count, 64'h0, 64'hff);
+    ring_write(target_top, register_error, 64'h2);
+    ring_idle();
+    wait_cycles(50);
+    irq_allowed = 0;
+    if (s_raw_tvalid != 8'hff || lane_slot[0] != second_frame - 1 || lane_slot[7] != second_frame)
+      fail($sformatf("lanes %b valid after the rail loss, lane 0 at beat %0d", s_raw_tvalid, lane_slot[0]));
+
+    // the held beats, in the first round after the power-up
+    power_up();
+    count = 0;
+    while (lane_slot[tiles - 1] == second_frame && count < 2000) begin
+      @(negedge clk);
+      count = count + 1;
+    end
+    wait_cycles(10);
+    if (lane_slot[0] != second_frame)
+      fail($sformatf("lane 0 at beat %0d after the first round", lane_slot[0]));
+    for (int k = 1; k < tiles; k++) begin
+      if (lane_slot[k] == second_frame)
+        fail($sformatf("held tuser beat of lane %0d not transferred in the round of lane 0's held beat", k));
+      else if (lane_slot[k] != second_frame + 1 || lane_last_time[k] != lane_last_time[0] + k)
+        fail($sformatf("lane %0d at beat %0d, last transfer %0d cycles after lane 0's held beat", k, lane_slot[k],
+                       lane_last_time[k] - lane_last_time[0]));
+    end
+    steady = 1;
+
+    // weights, registers and COMMIT while lanes 1 to 7 have begun a frame that lane 0 has not
+    load(1, 1, 1);
+    ring_idle();
+    wait_cycles(200);
+    ring_read(register_status, read);
+    if (read[4])
+      fail("commit armed while lanes 1 to 7 had begun a frame that lane 0 had not");
+
+    // Lane 0 begins the second frame, which no tile computes, and the COMMIT arms for the third. No
+    // block of the second frame is expected, so any block that leaves fails.
+    blocks_optional = 0;
+    wait_bound = 200;
+    for (int k = 0; k < tiles; k++)
+      lane_stop[k] = beat_max;
+    wait_slot(second_frame + 1);
+    wait_armed();
+
+    // the third frame, with every block
+    wait_slot(third + 1);
+    for (int k = 0; k < tiles; k++)
+      block_next[k] = block_count[k] - second_block[k];
+    block_mask = '1;
+    exact_rounds = 1;
+    finish_stream_within(2 * second_frame * round_cycles + 2000);
+    wait_bound = 0;
+    exact_rounds = 0;
+    drain();
+    check_blocks(1);
+    check_clean();
+  endtask
+
   // The downstream lowers m_rgb_tready as the last block of a frame is presented, and an event
   // follows three cycles later: 0 a POWER write of 0, 1 the tile reset command, 2 a rail loss.
   // The block must stay presented and unchanged until m_rgb_tready rises, and leave once.
@@ -1847,8 +1966,10 @@ module dmsr_top_tb;
     exact_rounds = 0;
     m_rgb_tready = 1'b1;
     @(negedge clk);
-    for (int k = 0; k < tiles; k++)
+    for (int k = 0; k < tiles; k++) begin
       lane_resume[k] = 0;
+      lane_stop[k] = beat_max;
+    end
     expect_word.delete();
     expect_tile.delete();
     expect_optional.delete();
@@ -1893,6 +2014,8 @@ module dmsr_top_tb;
       run_lane_ahead();
     else if (name == "lane_held")
       run_lane_held();
+    else if (name == "cut_tuser")
+      run_cut_tuser();
     else if (name == "out_hold")
       run_out_hold();
     else if (name == "reset_clk_stop")
@@ -1913,6 +2036,7 @@ module dmsr_top_tb;
       valid_since[k] = 0;
       lane_last_time[k] = -1000;
       lane_resume[k] = 0;
+      lane_stop[k] = beat_max;
       lane_age[k] = 0;
       block_count[k] = 0;
       second_block[k] = 0;
