@@ -475,8 +475,8 @@ The lanes move in rounds. A round starts in the cycle T in which lane 0
 transfers a beat. Lane k may transfer only in cycle T + k of a round, so
 ``s_raw_tready[k]`` for k > 0 is high in that one cycle, and only if tile k
 holds a credit. ``s_raw_tready[0]`` rises once every tile's credit has come
-back and stays high until a round starts, unless lane 0 holds a ``tuser``
-beat that it may not yet transfer (below). A beat transferred at a port is
+back and stays high until a round starts, unless another lane lags lane 0
+(below). A beat transferred at a port is
 taken by its tile on arrival, so no beat is queued in the engine, and the
 one-cycle stagger of the lanes is restored by every round, also after a
 stall or a reset.
@@ -484,8 +484,8 @@ stall or a reset.
 A lane that is not valid in its cycle transfers its beat in its cycle of the
 next round, and then runs one beat behind lane 0. It catches up in a round
 that starts without lane 0. Such a round starts in cycle T when every
-tile's credit has been back for 9 cycles without a round and another lane
-held, in cycle T - 1, a beat without ``tuser`` or the ``tuser`` beat of a
+tile's credit has been back for 9 cycles without a round (``s_raw_tready[0]``
+high, or low only because a lane lags) and another lane held, in cycle T - 1, a beat without ``tuser`` or the ``tuser`` beat of a
 frame that lane 0 has begun. In it, lane k transfers in T + k only if it
 held such a beat in T + k - 1. This holds for a lane that is level with
 lane 0 as well, which then runs one beat ahead of it. A beat without
@@ -506,11 +506,11 @@ behind it:
   above.
 * Lane 0 does not transfer a ``tuser`` beat that it holds valid while
   another lane lags: ``s_raw_tready[0]`` is low from the cycle after the
-  beat is first valid until every lane has begun lane 0's last frame, in
-  rounds without lane 0 if need be. A ``tuser`` beat that lane 0 first
+  beat is first valid until the second cycle after the last lagging lane
+  has transferred its ``tuser`` beat, in a round without lane 0 if need be. A ``tuser`` beat that lane 0 first
   shows in a cycle with ``s_raw_tready[0]`` high is transferred, and a lane
-  may then lag by two frames. While one does, lane 0 transfers only a beat
-  without ``tuser`` that it held in the previous cycle.
+  may then lag by two frames. While one does, ``s_raw_tready[0]`` is high
+  only in a cycle after one in which lane 0 held a beat without ``tuser``.
 
 The front end therefore sends every frame on every lane. A lane that sends
 no frame stops lane 0 at the first beat of one of the next two frames.
@@ -629,7 +629,9 @@ first frame that no lane has begun when it arms: lane 0's next frame, or
 the one after it while a lane leads lane 0 (see Raw lanes). The top sets
 the commit mark (``s_raw_tlast``) on the first ``tuser`` beat of that frame
 on every lane, whenever the lane begins it, and clears the commit when the
-last lane has transferred its one. Every tile therefore loads its staging
+last lane has transferred its one. STATUS[4] reads 1 from the cycle after
+the commit arms until then, so a COMMIT that the stations have recorded but
+that waits to arm reads 0. Every tile therefore loads its staging
 registers at the first beat of the same frame, at most two frames of lane 0
 after the commit arms. A COMMIT sent to a single tile records only in that
 station.
