@@ -147,7 +147,8 @@ module dmsr_top_tb;
   int lane_stop [tiles];
   int exact_rounds = 0;
 
-  // bench state, written on the rising edge (lane_slot and block_next also by the sequence while idle)
+  // bench state, written on the rising edge (lane_slot, block_next and frames_begun also by the sequence
+  // while idle)
   int cycle = 0;
   int errors = 0;
   logic finished = 1'b0;
@@ -1889,9 +1890,10 @@ module dmsr_top_tb;
 
   // The rail falls while lanes 1 to 7, one beat ahead, hold the tuser beats of the second frame and
   // lane 0 holds its last beat of the first. The held beats go in the first round after the power-up,
-  // before a COMMIT can arm, so no tile computes the second frame and the COMMIT applies to the third.
+  // before the COMMIT is sent, so no tile computes the second frame and the COMMIT applies to the
+  // third. Lanes 0 and 7 wait at the first beat of the third frame, so that lane 7 takes its commit
+  // mark after lane 0.
   task automatic run_cut_tuser();
-    logic [63:0] read;
     int fall;
     int third;
     int count;
@@ -1960,27 +1962,57 @@ module dmsr_top_tb;
     end
     steady = 1;
 
-    // weights, registers and COMMIT while lanes 1 to 7 have begun a frame that lane 0 has not
-    load(1, 1, 1);
-    ring_idle();
-    wait_cycles(200);
-    ring_read(register_status, read);
-    if (read[4])
-      fail("commit armed while lanes 1 to 7 had begun a frame that lane 0 had not");
+    // the held beats began the second frame on lanes 1 to 7, which now lead
+    for (int k = 1; k < tiles; k++)
+      frames_begun[k] = 1;
 
-    // Lane 0 begins the second frame, which no tile computes, and the COMMIT arms for the third. No
-    // block of the second frame is expected, so any block that leaves fails.
-    blocks_optional = 0;
-    wait_bound = 200;
-    for (int k = 0; k < tiles; k++)
-      lane_stop[k] = beat_max;
-    wait_slot(second_frame + 1);
+    // weights, registers and COMMIT while lanes 1 to 7 lead, armed at once for the third frame
+    load(1, 1, 1);
     wait_armed();
 
-    // the third frame, with every block
-    wait_slot(third + 1);
+    // Lane 0 begins the second frame, which no tile computes. No block of the second frame is
+    // expected, so any block that leaves fails.
+    blocks_optional = 0;
+    wait_bound = 200;
+    lane_stop[0] = third - 1;
+    for (int k = 1; k < tiles - 1; k++)
+      lane_stop[k] = third;
+    lane_stop[tiles - 1] = third - 1;
+    wait_slot(second_frame + 1);
+    expect_commit_armed(1'b1, "while lane 0 is in its second frame");
+
+    // lanes 1 to 6 begin the third frame, lanes 0 and 7 wait at its first beat
+    wait_slot(third);
+
+    // a read may return STATUS as it was eight ring_clk cycles before its header
+    wait_cycles(200);
     for (int k = 0; k < tiles; k++)
+      if (lane_slot[k] != ((k == 0 || k == tiles - 1) ? third : third + 1))
+        fail($sformatf("lane %0d at beat %0d as lane 0 ends its second frame", k, lane_slot[k]));
+    expect_commit_armed(1'b1, "while lanes 0 and 7 have yet to take their commit marks");
+
+    lane_stop[0] = third;
+    wait_slot(third + 1);
+    wait_cycles(200);
+    expect_commit_armed(1'b1, "while lane 7 has yet to take its commit mark");
+
+    // lane 7 begins the third frame in a round without lane 0
+    lane_stop[tiles - 1] = third;
+    count = 0;
+    while (lane_slot[tiles - 1] == third && count < 2000) begin
+      @(negedge clk);
+      count = count + 1;
+    end
+    if (lane_slot[tiles - 1] != third + 1)
+      fail($sformatf("lane 7 at beat %0d while lane 0 waits in its third frame", lane_slot[tiles - 1]));
+    wait_cycles(200);
+    expect_commit_armed(1'b0, "after every lane has taken its commit mark");
+
+    // the third frame, with every block
+    for (int k = 0; k < tiles; k++) begin
       block_next[k] = block_count[k] - second_block[k];
+      lane_stop[k] = beat_max;
+    end
     block_mask = '1;
     exact_rounds = 1;
     finish_stream_within(2 * second_frame * round_cycles + 2000);
