@@ -51,29 +51,25 @@ FAIL at the top, on slack (setup -28.5 ps at `tile_pwr_req` at SS, hold
 -20.6 ps on one scan hop at FF) and one routing short
 (runs/032-release-run.rst).
 
-**Current design** (commit f7dee9f, not released): the RTL mends of the
-lanes' rounds, the output block, the tile's configuration port and the
-overflow flag (commit 27775b3) and the lanes' frame flags, with which a
-lane that begins a frame before lane 0 takes that frame's commit mark
-(commit 401acbf), each with a bench run that fails before the mend; the
-interface manual's added outcomes, and the own checks' corners,
+**Current design** (RTL of commit 79353fb, not released): the RTL mends of
+the lanes' rounds, the output block, the tile's configuration port and the
+overflow flag (commit 27775b3), the lanes' frame flags (commit 401acbf),
+and the lanes' lead and lag bounds with the commit marked on each lane by
+frame count (commit 79353fb), each with bench runs that fail before the
+mend; the interface manual's added outcomes, and the own checks' corners,
 placed-stage band and die aspect. It has no sign-off verdict yet. Release
 run 033 (RTL of 27775b3) was stopped in its sign-off: its tile, routed at
 53.01% utilisation, passes every check of a sign-off run by hand but
 `record` (setup +52.5 ps against the recorded +27.1 ps, hold +6.7 ps); its
 top's ECO routed to 0 markers, and flat timing missed setup at SS by
-15.3 ps and hold at FF by 21.8 ps (runs/033-release-run.rst). Release run
-034 (commit 4da902e) rebuilt the same tile from an empty build folder
-(same final database) and was stopped in the top's ECO when commit 401acbf
-changed the top's RTL (runs/034-release-run.rst). Release run 035
-(`make signoff RUN=035 SIGNOFF_RECORD=1` from a clean clone of 401acbf)
-reuses that tile, whose stages are up to date by content, and lays out the
-top again. Its top routed to 0 violations, and its ECO's estimate meets
-setup (+12.2 ps) and hold (+10.0 ps) on the routed top. The session ended
-with the ECO in its second route session (the first stopped with
-DRT-1231), so the hand-off, sign-off and own checks were not reached
-(runs/035-release-run.rst). The tile's aspect is 1.568:1
-against 1.6:1, a listed miss. Until a release run of the current design signs off, the
+15.3 ps and hold at FF by 21.8 ps (runs/033-release-run.rst). Release runs
+034 (commit 4da902e) and 035 (commit 401acbf) reused that tile, whose
+stages are up to date by content, and were stopped in the top's ECO when
+the top's RTL changed (runs/034-release-run.rst, runs/035-release-run.rst).
+Release run 036 (`make signoff RUN=036 SIGNOFF_RECORD=1` from a clean clone
+of 79353fb) reuses the same tile and lays out the top again
+(runs/036-release-run.rst). The tile's aspect is 1.568:1 against 1.6:1, a
+listed miss. Until a release run of the current design signs off, the
 figures below are run 027's.
 
 Figures below come from run 027 (commit 68f1bbd) unless a row names
@@ -117,10 +113,17 @@ Closed:
   (`commit_weight`), and writes into a core reset with clk stopped set
   ERROR[3] (`reset_clk_stop`); sign-off's bench, coverage and mutants
   pass at both levels on them
-- lanes that ran one beat ahead of lane 0 began the next frame without
-  the commit mark (`lane_ahead`): a lane that begins a frame first now
-  takes the armed commit, and no commit arms while a lane leads lane 0 by
-  a frame; the interface manual's Raw lanes and Register commit say so
+- the lanes' frames against lane 0: lanes that ran one beat ahead of lane 0
+  began the next frame without the commit mark (`lane_ahead`), a COMMIT
+  never armed while lanes led lane 0 by a frame (`commit_lead`), and a lane
+  more than a frame behind took a later frame's mark (`commit_lag`). Every
+  lane now stays within one frame ahead of lane 0 and two frames behind it,
+  held there by `s_raw_tready`, and the commit marks on every lane the first
+  frame that no lane had begun when it armed. A `tuser` beat held across a
+  rail loss on lanes 1 to 7 while lane 0 holds a beat without one
+  (`cut_tuser`) passes. The interface manual's Raw lanes and Register
+  commit say so, and `tests/run_lane_forward.sh` checks the bounds and the
+  marks from a random front end
 - the interface manual's missing outcomes (flag timing, writes at a
   commit, credit of dropped beats, disabled tiles, reads and writes of the
   top registers, writes in flight at a ring reset) and the specification's
@@ -205,10 +208,10 @@ Closed:
   035's top route
 
 Open (signoff/pending lists each item with its figure):
-- the current design's sign-off: release run 035 of commit 401acbf was
-  stopped in the top's ECO route and has no verdict; release run 033 (RTL before 401acbf) was stopped in its
-  sign-off with flat timing failing at both corners (setup -15.3 ps at SS,
-  hold -21.8 ps at FF)
+- the current design's sign-off: release run 036 of commit 79353fb has no
+  verdict yet (runs/036-release-run.rst); release run 033 (RTL of 27775b3)
+  was stopped in its sign-off with flat timing failing at both corners
+  (setup -15.3 ps at SS, hold -21.8 ps at FF)
 - the tile's aspect: 1.568:1 at the die against 1.6:1 +/- 1%; on the
   floorplan's grids no outline meets the aspect, 53 +/- 0.5% routed
   utilisation and the locked 18,290 um2 die goal together, and an outline
@@ -231,16 +234,8 @@ Open (signoff/pending lists each item with its figure):
   415 ps from the synchroniser at the west edge to the ports in the middle
   of the north edge (slack -51.8 and -74.5 ps before the route stage's
   repair; runs/034-release-run.rst)
-- a lane that gains a whole frame on lane 0 in rounds without lane 0 can
-  take a second frame's `tuser` beat before lane 0 has begun the first, if
-  it shows that beat only in its own cycle (interface manual, Raw lanes);
-  no bench run drives a front end that starves lane 0 for a frame, nor a
-  cut in which a lane holds a `tuser` beat while lane 0 holds a beat
-  without one (the held beat then begins the frame before lane 0 and takes
-  the armed commit; read from the RTL, not simulated)
 - six mutants survive (tile 8 and 91 in the draw of commit 8e580d8, top 19,
-  90, 97 and 109 in that of commit f7dee9f), each
-  explained in tb/README.rst
+  90, 98 and 110 in that of commit 802cda9), each explained in tb/README.rst
 
 ## Building and testing
 
