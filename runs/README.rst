@@ -419,3 +419,14 @@ the same results.
      - 0
      -
      - tile as run 033
+   * - 036
+     - both
+     - 79353fb (release run)
+     - tile up to date by content (run 033's); top laid out again; record
+       runs/036-release-run.rst
+     - -34.6 (top, global route)
+     - -432.7 (top, global route)
+     -
+     - 0
+     -
+     - tile as run 033
