@@ -126,7 +126,7 @@ tile-view-slow tile-view-typical tile-view-fast: tile-view-%:
 		CORNERS=$* RUN_LOG_NAME_STEM=abstract_$*
 
 # top
-.PHONY: top-synth top-floorplan top-globalplace top-place top-cts top-route top-final top-eco
+.PHONY: top-synth top-floorplan top-globalplace top-place top-cts top-route top-final top-eco-edit top-eco
 
 # The top follows the content of the tile's views, so a tile stage that runs again and leaves them
 # as they were does not rebuild the top.
@@ -177,8 +177,21 @@ top-final: top-route
 TOP_ECO_ROUNDS ?= 1
 top_eco_inputs = flow/dmsr_top/top.sdc flow/dmsr_top/layers.tcl
 top_last_variant = $(word $(TOP_ECO_ROUNDS),eco eco2 eco3)
-top-eco: top-final
-	$(call eco,dmsr_top,$(top_eco_inputs))
+# The top's ECO is two stages, the repair with its incremental global route and then the detailed
+# route, so that a session that ends in the route (over an hour a round on this die) keeps the repaired
+# database and the rounds that DRT-1231 stopped, and the next one starts at the round that it was in.
+top_eco_results = $(call results,dmsr_top,eco)
+top-eco-edit: top-final
+	$(call stage,dmsr_top,eco_edit) $(top_eco_results)/6_0_eco_grt.odb -after final -section finishing \
+		flow/dmsr_top/eco.tcl flow/lib/eco.tcl flow/dmsr_top/flow.sdc $(top_eco_inputs) \
+		-- sh -c "rm -rf $(top_eco_results) && \
+		$(call orfs,dmsr_top,eco) run RUN_SCRIPT=$(PROJECT)/flow/dmsr_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(TOP)"
+
+top-eco: top-eco-edit
+	$(call stage,dmsr_top,eco) $(top_eco_results)/6_final.gds -after eco_edit -section finishing \
+		$(eco_route_files) flow/dmsr_top/eco_route_resume.sh \
+		-- sh -c "flow/dmsr_top/eco_route_resume.sh $(top_eco_results) $(ECO_ROUTE_ROUNDS) $(call orfs,dmsr_top,eco) run && \
+		$(call orfs,dmsr_top,eco) do-6_report do-gds"
 	$(if $(filter 2 3,$(TOP_ECO_ROUNDS)),$(call eco_routed,dmsr_top,$(top_eco_inputs),eco2,eco))
 	$(if $(filter 3,$(TOP_ECO_ROUNDS)),$(call eco_routed,dmsr_top,$(top_eco_inputs),eco3,eco2))
 	$(call final_files,dmsr_top,$(top_last_variant))
