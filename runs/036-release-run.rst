@@ -48,3 +48,33 @@ Global routing left no overflow (11.99% of the resources used, M7 1.30%).
 Its report reads setup -34.6 ps (TNS -432.7 ps) on the recovery check of
 ``merge_reset_n`` from the core reset synchroniser at the west edge, the
 path family of the open item on the reset's reach (README).
+
+Route 6,658 s, to 0 violations after its last iteration (10,392 after the
+first, 1,111 after the second). Finishing 504 s. Its report, before the
+ECO::
+
+   finish report_worst_slack     worst slack max -23.27   (tns max -40.14)
+   hold: s_raw_tuser[2] -> u_lane_forward/gen_lane[2].user[0]              -47.44 (VIOLATED)
+   hold: u_station_4/u_parser/opcode[3] -> u_loader/u_fifo/write_gray[0]  -54.77 (VIOLATED)
+
+runs/top_routed_036.png is the routed top at this point, before the ECO
+(scripts/layout_png.tcl at 1.2 um a pixel on the flow's 6_final.odb).
+
+The ECO is two stages from commit 25a6d0f on: the repair with its
+incremental global route (``eco_edit``) and the detailed route from the
+first round that DRT-1231 has not stopped (``eco``). Run 036's make was
+restarted in its checkout, pulled to 25a6d0f, once the top's finishing had
+ended; every stage up to it was then up to date by content. The repair took
+176 s, and its estimate on the routed top meets setup and hold::
+
+   eco before repair
+   worst slack max -23.3
+   worst slack min -54.8
+   worst slack max 12.3
+   worst slack min 10.0
+   eco: 953 new or resized cells
+   eco: 6083 nets to route again (changed)
+
+As in run 035, the routed top's SPEF has no parasitics for the three clones
+of the clock gate under their names (STA-1650), so the estimate times those
+three clock nets without them. Sign-off extracts its own parasitics.
