@@ -1790,7 +1790,10 @@ The stage runs these steps:
    design" before the second pin access), and both such retries stalled, at
    570 markers in run 024 and at 736 in run 025, while the same edits of run
    024 routed to 0 markers in a session that DRT-1231 had not stopped
-   (finding C13).
+   (finding C13). At the top the repair and the route are stages of their
+   own (``eco_edit`` and ``eco``), and the route starts at the first round
+   that left no stranded nets (flow/dmsr_top/eco_route_resume.sh), so that
+   a route cut short by the end of a session resumes at its round.
 5. The antennas are checked, and fill and the supply connections are put
    back.
 6. The flow's own final report and GDS steps run on the result.

@@ -204,8 +204,9 @@ Closed:
   438 s at commit b4128b2, in 835 s at commit 8d6ecf3 and in 1,049 s at
   commit 8e3b5fd, both at low priority beside the release run 032, in
   893 s at commit ff6b480 beside run 033, in 1,263 s at commit 4da902e
-  beside run 034's tile flow, and in 1,337 s at commit 316cd5d beside run
-  035's top route
+  beside run 034's tile flow, in 1,337 s at commit 316cd5d beside run
+  035's top route, and in 1,418 s at commit 132324c beside run 036's top
+  route
 
 Open (signoff/pending lists each item with its figure):
 - the current design's sign-off: release run 036 of commit 79353fb has no
