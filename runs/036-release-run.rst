@@ -78,3 +78,102 @@ ended; every stage up to it was then up to date by content. The repair took
 As in run 035, the routed top's SPEF has no parasitics for the three clones
 of the clock gate under their names (STA-1650), so the estimate times those
 three clock nets without them. Sign-off extracts its own parasitics.
+
+The route ran in one session (round 1) and converged without a DRT-1231
+stop: 7,773 markers after the first iteration, 878 after the second, 716,
+then 12, 4 and 0. The ECO stage took 6,338 s in all, with the flow's report
+and GDS. Its final report (flow's estimate)::
+
+   finish report_worst_slack     worst slack max 12.04   (tns max 0.00)
+   hold: u_station_0/flit_out_data[13] -> u_station_1/u_loader/u_fifo/gen_entry[0].word[45]   7.94 (MET)
+   hold: u_tile_7 -> u_merge/gen_tile_block[7].word[20]                                       8.13 (MET)
+
+The ECO's route left no marker in its DRC report. The hand-off wrote 18
+files and the MANIFEST (run 036, commit 25a6d0f).
+
+Before and after the ECO (flow's estimates, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - finishing
+     - ECO repair estimate
+     - ECO final report
+   * - setup (worst)
+     - -23.3
+     - +12.3
+     - +12.0
+   * - hold (worst)
+     - -54.8
+     - +10.0
+     - +7.9
+
+Sign-off and own checks
+-----------------------
+
+The hand-off ran, then ``make -k -j2 signoff-levels own-checks``. The
+session's time ran out 28 minutes into them, and the run was stopped.
+
+The tile's sign-off ended: **SIGNOFF PASS dmsr_tile** (every check passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record), recorded
+in runs/signoff.csv. Setup +52.5 ps at SS, hold +6.7 ps at FF, clock skew
+36.6 ps, port skew 18.4 ps, clock slew 20.6 ps, IR drop 0.30%, 0 DRC
+markers, routed utilisation 53.01%, 34,934 cells.
+
+The top's sign-off was stopped before its verdict. The timing reports of
+the func mode that it had written read (ps; estimates, from the tile's
+views)::
+
+   func SS   setup +8.9   hold +11.7
+   func FF   setup +161.6 hold -3.7  u_tile_2 -> tile_error[10]
+                          hold -2.7  u_tile_2 -> tile_error[8]
+                          hold -2.5  s_raw_tuser[0] -> u_lane_forward/gen_lane[0].user
+
+so the top would fail on hold at FF. The ECO's own estimate had +7.9 ps
+there: it reads one SPEF for both corners, which leaves fast-corner hold a
+few picoseconds off, and the tile error copies behind tile 2 do not get
+the extra 20 ps of hold margin that the merge registers behind the tiles
+get.
+
+Own checks that ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - check_vt
+     - pass, SLVT 23.0% of 34,934 tile cells and 16.1% of 34,982 top cells
+   * - check_clamps
+     - pass, 1,048 of 1,048
+   * - check_floorplan
+     - aspect fails, 1.568:1 (listed in signoff/pending); utilisation passes
+   * - check_channels
+     - pass, widest 12.000 um
+   * - clock_report
+     - pass at both corners; top clk 712.5 ps mean, 140.3 ps skew at SS,
+       468.2 ps and 108.9 ps at FF
+   * - flat_timing slow
+     - pass, setup +8.5 ps, hold +11.7 ps
+   * - flat_timing fast
+     - fail, hold -11.1 ps (TNS -28.4 ps) at tile_error[10], [8], [9] and
+       [11], the copies of tile 2's error outputs; setup +161.6 ps
+   * - abstract_check slow
+     - fail, 1 endpoint of 353 over the 10 ps margin, at
+       u_lane_forward/ready[7] (views minus flat -21.3 to +5.2 ps)
+
+Not reached: the top's sign-off verdict, abstract_check fast,
+pwr_ok_timing, scan shift, the IR drop at 1.25 times the workload, and the
+four-state run on the final netlist.
+
+Next
+----
+
+The hold misses at FF call for a new ECO of the top. Every tile stage and
+the top's stages through finishing are up to date by content in the run's
+build folder. The tile error copies need the same extra hold margin as the
+merge registers behind the tiles, and the ECO's estimate should read the
+SPEF once for each corner. With those changes the top's ``eco_edit`` and
+``eco`` stages run again (about 1 h 50 min here), then the hand-off, the
+sign-off of both levels and the own checks.

@@ -422,11 +422,12 @@ the same results.
    * - 036
      - both
      - 79353fb (release run)
-     - tile up to date by content (run 033's); top laid out again; record
-       runs/036-release-run.rst
-     - -34.6 (top, global route)
-     - -432.7 (top, global route)
-     -
+     - tile SIGNOFF PASS (up to date by content, run 033's); top routed
+       through its ECO to 0 markers, sign-off stopped before its verdict;
+       flat timing fails hold at FF; record runs/036-release-run.rst
+     - +52.5 (tile, sign-off); +8.9 (top, sign-off reports); +8.5 (flat)
+     - 0.0 (top ECO report)
+     - +6.7 (tile, FF); -3.7 (top, FF, sign-off reports); -11.1 (flat, FF)
      - 0
-     -
-     - tile as run 033
+     - tile DRC, LVS and routing pass
+     - tile 4,780.6 um2 of cells

@@ -3,18 +3,18 @@ dmsr_tile,bench_latency_cycles,64
 dmsr_tile,bench_pixel_cycles,45
 dmsr_tile,bench_stream_end_ns,148250
 dmsr_tile,bench_stream_start_ns,573
-dmsr_tile,cell_area_um2,4801.24
+dmsr_tile,cell_area_um2,4780.59
 dmsr_tile,core_area_um2,17109.7
 dmsr_tile,die_area_um2,18289.2
 dmsr_tile,excepted_endpoints,0
 dmsr_tile,exceptions,2
-dmsr_tile,hold_slack_ns,0.006782
+dmsr_tile,hold_slack_ns,0.006687
 dmsr_tile,period_ns,1
-dmsr_tile,power_mw,40.4521
-dmsr_tile,setup_slack_ns,0.027111
-dmsr_tile,synth_cells,33302
+dmsr_tile,power_mw,40.359
+dmsr_tile,setup_slack_ns,0.052474
+dmsr_tile,synth_cells,33294
 dmsr_tile,timed_endpoints,23076
-dmsr_tile,wire_length_um,187893
+dmsr_tile,wire_length_um,187593
 dmsr_top,bench_latency_cycles,71
 dmsr_top,bench_pixel_cycles,53
 dmsr_top,bench_stream_end_ns,165497

@@ -67,8 +67,14 @@ top's ECO routed to 0 markers, and flat timing missed setup at SS by
 stages are up to date by content, and were stopped in the top's ECO when
 the top's RTL changed (runs/034-release-run.rst, runs/035-release-run.rst).
 Release run 036 (`make signoff RUN=036 SIGNOFF_RECORD=1` from a clean clone
-of 79353fb) reuses the same tile and lays out the top again
-(runs/036-release-run.rst). The tile's aspect is 1.568:1 against 1.6:1, a
+of 79353fb, make restarted at 25a6d0f after the top's finishing) reused
+the same tile, which gave **SIGNOFF PASS dmsr_tile** on this design (setup
++52.5 ps at SS, hold +6.7 ps at FF; runs/signoff.csv), and laid out the top
+again through its ECO (0 route markers, ECO report setup +12.0 ps, hold
++7.9 ps). It was stopped before the top's sign-off verdict: the top's
+sign-off reports read hold -3.7 ps at FF on tile 2's error copies, and
+flat timing missed hold at FF by 11.1 ps there (setup passed at SS, +8.5
+ps), so the top needs another ECO (runs/036-release-run.rst). The tile's aspect is 1.568:1 against 1.6:1, a
 listed miss. Until a release run of the current design signs off, the
 figures below are run 027's.
 
@@ -205,14 +211,17 @@ Closed:
   commit 8e3b5fd, both at low priority beside the release run 032, in
   893 s at commit ff6b480 beside run 033, in 1,263 s at commit 4da902e
   beside run 034's tile flow, in 1,337 s at commit 316cd5d beside run
-  035's top route, and in 1,418 s at commit 132324c beside run 036's top
-  route
+  035's top route, and in 1,418 s at commit 132324c and in 1,728 s at commit bef1868
+  beside run 036's top route and ECO
 
 Open (signoff/pending lists each item with its figure):
-- the current design's sign-off: release run 036 of commit 79353fb has no
-  verdict yet (runs/036-release-run.rst); release run 033 (RTL of 27775b3)
-  was stopped in its sign-off with flat timing failing at both corners
-  (setup -15.3 ps at SS, hold -21.8 ps at FF)
+- the current design's sign-off: in release run 036 the tile passes and
+  the top has no verdict; its sign-off reports miss hold at FF by 3.7 ps
+  (tile 2's error copies, and 2.5 ps at `u_lane_forward/gen_lane[0].user`)
+  and flat timing by 11.1 ps at the same copies, which get no extra hold
+  margin behind the tiles, and the ECO's estimate reads one SPEF for both
+  corners (+7.9 ps); abstract_check at SS has 1 endpoint over its margin
+  (runs/036-release-run.rst)
 - the tile's aspect: 1.568:1 at the die against 1.6:1 +/- 1%; on the
   floorplan's grids no outline meets the aspect, 53 +/- 0.5% routed
   utilisation and the locked 18,290 um2 die goal together, and an outline
