@@ -81,7 +81,9 @@ proc replace_long_clock_nets {} {
     }
     set_wire_rc -clock -layer $crossing_estimate_layer
     estimate_parasitics -placement
-    read_spef $::env(ECO_SOURCE)/6_final.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+    }
     report_eco_timing "after the long clock nets, new wires estimated"
 }
 source $::env(PROJECT_DIR)/flow/dmsr_top/layers.tcl

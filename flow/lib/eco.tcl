@@ -26,7 +26,13 @@ remove_fillers
 
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
-read_spef $source/6_final.spef
+# The routed SPEF is read once for each corner. Read once in a session with both corners loaded, it
+# left the top's hold at FF some picoseconds better than sign-off's in run 036 (+7.9 ps in the ECO's
+# report, -3.7 ps at sign-off). The kit's extraction rules have one corner, so each corner reads the
+# same file. read_spef with -name as well leaves the parasitics unused, without a message.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $source/6_final.spef
+}
 
 # the level's own constraints; port budgets count from the tree's mean arrival, so they follow the wires
 set ::clock_tree_built 1
