@@ -1,6 +1,7 @@
 # The top's shift and input-stage paths need more hold buffers than the stock limit of a fifth of the
-# cells allows (run 012). The ECO judges the nets that it reroutes by estimate and reads one SPEF for
-# both corners, while sign-off extracts each corner from the routed result. In runs 022 and 023 the
+# cells allows (run 012). The ECO judges the nets that it reroutes by estimate and the others by the
+# routed SPEF, read for each corner, while sign-off extracts each corner from the routed result. The
+# registers behind the tiles keep 20 ps more hold margin (flow.sdc). In runs 022 and 023 the
 # round buffered the routed clock wires over 100 um as well, and the clock nets that it changed, timed
 # by estimate, moved clock arrivals by tens of picoseconds: run 023's worst hold miss at sign-off
 # (-19.2 ps at FF, where the round's estimate had +20.0 ps) ran between two loader FIFO words whose

@@ -22,6 +22,27 @@ set_clock_uncertainty -setup 40 [get_pins u_tile_*/clk]
 set_clock_uncertainty -hold 20 [get_pins u_tile_*/clk]
 set_clock_uncertainty -setup 30 [get_pins u_merge/gen_tile_block*/CLK]
 set_clock_uncertainty -hold 30 [get_pins u_merge/gen_tile_block*/CLK]
+# The same holds for every other register that a path out of a tile ends at: in run 036, hold at FF
+# into the top's copies of tile 2's error outputs read -3.7 ps in sign-off's reports, from the views,
+# and -11.1 ps in flat timing (scripts/flat_timing.tcl). Those registers are found from the netlist,
+# as the endpoints of the hold paths that start at a tile output, so that the set follows the RTL.
+set tile_outputs [get_pins -of_objects [get_cells u_tile_*] -filter "direction == output"]
+set tile_fed [dict create]
+foreach path [find_timing_paths -from $tile_outputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} continue
+    set cell [get_cells -of_objects $endpoint]
+    if {[string match u_tile_* [get_full_name $cell]]} continue
+    foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+        dict set tile_fed [get_full_name $pin] 1
+    }
+}
+if {![dict size $tile_fed]} {
+    error "flow.sdc: no register found at the end of a path out of a tile"
+}
+puts "flow.sdc: [dict size $tile_fed] register clock pins behind the tiles keep 20 ps more hold margin"
+set_clock_uncertainty -setup 30 [get_pins [dict keys $tile_fed]]
+set_clock_uncertainty -hold 30 [get_pins [dict keys $tile_fed]]
 
 # scan_en is a case-analysis constant in every sign-off mode and changes only between shift and capture,
 # which run at 100 MHz; the flow leaves it free so that chain hold gets repaired, and bounds its tree
