@@ -30,14 +30,6 @@ eco = $(call stage,$(1),eco) $(call results,$(1),eco)/6_final.gds -after final -
 	$(call orfs,$(1),eco) run RUN_SCRIPT=$(PROJECT)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(call results,$(1)) && \
 	$(call eco_route,$(1),eco) && \
 	$(call orfs,$(1),eco) do-6_report do-gds"
-# The top repairs again on the routed result of each round (flow/dmsr_top/eco_routed.tcl), as the flow
-# variants eco2 and eco3; the third argument names the variant, the fourth the round before it.
-eco_routed = $(call stage,$(1),$(3)) $(call results,$(1),$(3))/6_final.gds -after $(4) -section finishing \
-	flow/$(1)/eco_routed.tcl flow/lib/eco.tcl $(eco_route_files) flow/$(1)/flow.sdc $(2) \
-	-- sh -c "rm -rf $(call results,$(1),$(3)) && \
-	$(call orfs,$(1),$(3)) run RUN_SCRIPT=$(PROJECT)/flow/$(1)/eco_routed.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(call results,$(1),$(4)) && \
-	$(call eco_route,$(1),$(3)) && \
-	$(call orfs,$(1),$(3)) do-6_report do-gds"
 # The final database, netlist and SPEF are written once more with every net named apart from the
 # buffer that drives it (flow/lib/names.tcl); the GDS and the SDC are copied. The second argument
 # names the flow variant of the level's last stage.
@@ -169,14 +161,8 @@ top-final: top-route
 	$(call stage,dmsr_top,final) $(TOP)/6_final.gds -after route -section finishing \
 		-- $(call orfs,dmsr_top) do-finish do-gds
 
-# The top's ECO takes one round (flow/dmsr_top/eco.tcl) on the flow's routed result. TOP_ECO_ROUNDS = 2
-# or 3 adds rounds of flow/dmsr_top/eco_routed.tcl, each on the routed result of the round before.
-# In run 023 the second round's clock buffers cleared the clock slew but left hold at -58.3 ps (FF) and
-# port skew at 62.6 ps, and the third round's own repair stopped at -55.8 ps of setup into
-# tile_pwr_req, so the first round's result is the better one.
-TOP_ECO_ROUNDS ?= 1
+# The top's ECO takes one round (flow/dmsr_top/eco.tcl) on the flow's routed result.
 top_eco_inputs = flow/dmsr_top/top.sdc flow/dmsr_top/layers.tcl
-top_last_variant = $(word $(TOP_ECO_ROUNDS),eco eco2 eco3)
 # The top's ECO is two stages, the repair with its incremental global route and then the detailed
 # route, so that a session that ends in the route (over an hour a round on this die) keeps the repaired
 # database and the rounds that DRT-1231 stopped, and the next one starts at the round that it was in.
@@ -192,9 +178,7 @@ top-eco: top-eco-edit
 		$(eco_route_files) flow/dmsr_top/eco_route_resume.sh \
 		-- sh -c "flow/dmsr_top/eco_route_resume.sh $(top_eco_results) $(ECO_ROUTE_ROUNDS) $(call orfs,dmsr_top,eco) run && \
 		$(call orfs,dmsr_top,eco) do-6_report do-gds"
-	$(if $(filter 2 3,$(TOP_ECO_ROUNDS)),$(call eco_routed,dmsr_top,$(top_eco_inputs),eco2,eco))
-	$(if $(filter 3,$(TOP_ECO_ROUNDS)),$(call eco_routed,dmsr_top,$(top_eco_inputs),eco3,eco2))
-	$(call final_files,dmsr_top,$(top_last_variant))
+	$(call final_files,dmsr_top,eco)
 
 # sign-off's feed points: bumps at the top, the top's M7 vias on the tile pins (committed, so remade by hand)
 .PHONY: power-sources
@@ -300,24 +284,62 @@ check-vt-top: top-eco
 check-clamps: top-eco
 	python3 scripts/check_clamps.py $(BUILD)/dmsr_top/final.v
 
-# every level from a clean checkout to GDS, the sign-off command on each beside the own checks;
-# outside CI, since it takes hours. The tile's run comes first, because the top's check of levels
-# reads its verdict. The own checks run one at a time beside the sign-off runs (make -j2), so that
-# the machine carries SIGNOFF_CORES and at most 4 threads more. SIGNOFF_RECORD=1 has each level's
-# verdict written into runs/signoff.csv.
+# every level from a clean checkout to GDS, the sign-off command on each and the own checks; outside
+# CI, since it takes hours. The tile's sign-off and the own checks that read only the tile, the
+# synthesised top or the floorplanned top run one at a time beside the top's later stages, on
+# SIDE_CORES threads (the top's stages take TOP_CORES), since they wait for nothing else. The top's
+# sign-off follows them, because its check of levels reads the tile's verdict, and runs beside the
+# rest of the own checks, one at a time (make -j2), so that the machine carries SIGNOFF_CORES and at
+# most 4 threads more. Each part writes its exit status under build/signoff_status, and the goal fails
+# if any part failed or did not run. SIGNOFF_RECORD=1 has each level's verdict written into
+# runs/signoff.csv.
 SIGNOFF_RECORD ?=
-.PHONY: signoff signoff-levels
+SIDE_CORES := 3
+SIGNOFF_STATUS = $(BUILD)/signoff_status
+signoff_parts = side top
+.PHONY: signoff signoff-side signoff-top signoff-tile signoff-top-level signoff-levels side-checks top-checks
 # The built levels are taken as they are (make -o): each level's goal writes its final files again,
 # which the sign-off runs read at the same time.
 built_levels = -o tile-eco -o tile-abstract -o top-synth -o top-floorplan -o top-eco
-signoff: tile-eco top-eco handoff
-	$(MAKE) --no-print-directory -k -j2 --output-sync=target $(built_levels) signoff-levels own-checks
+signoff:
+	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-side signoff-top; \
+	status=0; \
+	for part in $(signoff_parts) dmsr_tile dmsr_top; do \
+		result=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null); \
+		echo "signoff: $$part $${result:-did not run}"; \
+		[ "$$result" = 0 ] || status=1; \
+	done; \
+	exit $$status
 
+signoff-side: tile-eco tile-abstract top-floorplan
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -k $(built_levels) SIGNOFF_CORES=$(SIDE_CORES) signoff-tile side-checks; \
+	echo $$? > $(SIGNOFF_STATUS)/side
+
+signoff-top: top-eco handoff signoff-side
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target $(built_levels) signoff-top-level top-checks; \
+	echo $$? > $(SIGNOFF_STATUS)/top
+
+signoff-tile signoff-top-level: level = $(if $(filter signoff-tile,$@),dmsr_tile,dmsr_top)
+signoff-tile signoff-top-level:
+	mkdir -p $(SIGNOFF_STATUS)
+	status=0; \
+	signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/$(level); \
+	exit $$status
+
+# both levels one after the other, on levels that are built
 signoff-levels:
 	status=0; \
-	signoff run signoff/dmsr_tile.toml -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) || status=1; \
-	signoff run signoff/dmsr_top.toml -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) || status=1; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-top-level || status=1; \
 	exit $$status
+
+# the own checks that read only the tile, the synthesised top or the floorplanned top, and the rest
+side-checks: check-vt-tile check-floorplan scan-shift-tile check-xstate-netlist check-channels
+top-checks: check-vt-top check-clamps clock-report flat-timing abstract-check pwr-ok-timing scan-shift-top check-ir
 
 # CI passes the tile's aspect, whose miss stands in signoff/pending; make check-floorplan fails on it
 ci-flow: tile-globalplace

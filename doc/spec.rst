@@ -767,11 +767,16 @@ buffer, which on the path read in run 029 put the tile's clocked output
 about 10 ps later than flat timing does. The flow's constraints
 (flow/dmsr_top/flow.sdc) keep 10 ps more margin at the tile clock pins
 than the clock's 30 ps of setup and 10 ps of hold, and 20 ps more hold
-margin at the clock pins of the merge registers ``u_merge/gen_tile_block*``.
-Before the views had the derates and the slew tables, the flow kept 40 ps
-more setup margin (runs 024 to 028) and 20 ps more hold margin (runs 025 to
-028) at the tile clock pins. Sign-off's mode constraints keep the
-specification's uncertainty.
+margin at the clock pins of every register at the end of a path out of a
+tile. The constraints find those registers from the netlist, as the
+endpoints of the hold paths that start at a tile output: the merge
+registers ``u_merge/gen_tile_block*``, the top's copies of the tiles' error
+outputs (``tile_error``), and the credit pipeline and ready flags of
+``u_lane_forward`` (1,025 clock pins on the synthesised top of commit
+a66b1c3). In run 036 the error copies had the clock's margin only, and
+hold at FF there read -3.7 ps in sign-off's reports and -11.1 ps in flat
+timing. Sign-off's mode constraints keep the specification's
+uncertainty.
 
 The tree builder places its last taps where the tiles leave room, mostly
 in the middle channel, and hangs leaves far up the vertical channels on them
@@ -1729,34 +1734,21 @@ at the slow and fast corners before the repair.
      - 10 ps
      - (none)
      - up to 40% of the cells, with no buffer removed
-   * - top, second round
-     - 12 ps
-     - 5 ps
-     - (none)
-     - up to 40% of the cells, with no buffer removed
 
 The tile keeps 5 ps of hold margin against its routed wires, because flat
-timing of the top takes a few ps from the tile's own paths. The top's
-rounds judge the nets that they reroute by estimate and read one SPEF for
-both corners, while sign-off extracts each corner from the routed result.
-Up to run 023 the top's rounds also buffered the clock wires over a limit
-(100 um in the first round, 70 um in the second) and judged those clock
-nets by estimate as well: in run 022 the first round met hold +5.0 ps at its
-estimate and sign-off read -19.8 ps at FF, in run 023 a 20 ps hold margin
-took 5,765 hold buffers, so that every net was routed again, and sign-off
-still read -19.2 ps, and the second round's clock buffers cleared the clock
-slew but left hold at -58.3 ps and port skew at 62.6 ps (finding C12 of
-*Portumna-DMSR design review*). Since run 024 the clock stage buffers every
-clock net over 50 um (section Clocks; finding C10), and no round edits a
-clock net. The first round keeps 10 ps of hold in hand: in run 024 it met
-hold +10.0 ps at its estimate and sign-off read +4.5 ps at FF on the final files. The second
-round reads the routed parasitics of every net that it leaves alone, so
-5 ps of hold margin serve it; it is not part of the default flow. Removing a
-buffer on the routed top stopped the repair with GRT-0703 (run 020), so the
-top's repair removes none. The hold margin of 10 ps in the tile's clock
-stage stands in for wires that are not yet routed (20 ps in runs 015 to
-027, whose hold buffers on the scan chains held the tile at 54.44%
-utilisation; finding C8). The top needs more hold
+timing of the top takes a few ps from the tile's own paths. Each ECO judges
+the nets that it reroutes by estimate and every other net by the routed
+SPEF, read once for each corner (``read_spef -corner``), while sign-off
+extracts each corner from the routed result. Read once in a session with
+both corners loaded, the SPEF left the top's hold at FF at +10.0 ps in the
+ECO's estimate where sign-off's reports read -3.7 ps (run 036). No ECO edits a
+clock net, since the clock stage buffers every clock net over 50 um
+(section Clocks; findings C10 and C12). The top's round keeps 10 ps of
+hold in hand, on top of the 20 ps more that its constraints keep at every
+register behind the tiles (section Clocks). Removing a buffer on the
+routed top stopped the repair with GRT-0703 (run 020), so the top's repair
+removes none. The hold margin of 10 ps in the tile's clock stage stands in
+for wires that are not yet routed (finding C8). The top needs more hold
 buffers on its shift and input-stage paths than the default limit allows
 (run 012).
 
@@ -1798,21 +1790,11 @@ The stage runs these steps:
    back.
 6. The flow's own final report and GDS steps run on the result.
 
-With ``TOP_ECO_ROUNDS=2`` or ``3`` on make's command line the top runs
-further rounds (flow/dmsr_top/eco_routed.tcl, Makefile macro
-``eco_routed``) as the flow variants eco2 and eco3, each on the routed database and
-SPEF of the round before, with the settings in the table above and the same steps. Before
-its repairs it routes afresh every clock net whose routed wire delay to
-one of its sinks exceeds 40 ps at the slow corner. The first round judges
-its repairs on the flow's estimates of the nets that it reroutes, and in
-run 020, whose routes did not yet cross the tiles on M7 (section Cells and
-layers), fourteen clock nets came out with up to 146 ps of wire delay at
-SS against about 28 ps estimated. The estimates of the rerouted clock nets
-take M7's resistance and capacitance. Both rounds' incremental routes
-cross the tiles on M7 as the routing stage does.
+The top's second ECO round on the routed result of the first, which routed
+long clock nets afresh on M7, is retired (flow/retired/README.rst names
+the commit at which it runs).
 
-The 6_final files of the level's last variant (eco at both levels by
-default) are copied to build/LEVEL/final.odb, .gds, .v, .spef and .sdc. Sign-off, the tile views,
+The 6_final files of the level's ECO variant are copied to build/LEVEL/final.odb, .gds, .v, .spef and .sdc. Sign-off, the tile views,
 the hand-off and the project's own scripts read these files (finding C3 of
 *Portumna-DMSR design review*).
 
