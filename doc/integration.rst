@@ -11,11 +11,12 @@ the engine's request. What the engine does at its ports and registers is
 given in *Portumna-DMSR interface*, and its design in *Portumna-DMSR
 specification*.
 
-Figures below name the run that made them (runs/). Tile figures come from
-run 017, whose results runs 019, 020 and 022 gave again, and top figures
-from runs 018 to 022, except where a table names run 014. Power, supply current and IR drop rest on the
-typical-only Liberty of the SRAM macros, and top figures at the tile pins
-rest on the tile's views, so both are estimates.
+This manual describes the hand-off of release 1.0 (commit 68f1bbd, run
+027), whose tile is that of run 017 (see Sign-off status). Figures below
+name the run that made them (runs/), and a top figure of a run before run
+025 is of an earlier layout of the top. Power, supply current and IR drop
+rest on the typical-only Liberty of the SRAM macros, and top figures at the
+tile pins rest on the tile's views, so both are estimates.
 
 Placement and pins
 ------------------
@@ -58,8 +59,12 @@ on-chip variation. No clock leaves the block and none is divided inside it.
 
 Every port budget counts from the mean arrival of the port's clock at the
 engine's registers. The chip's clock tree must therefore reach the clock
-port early by the mean arrival below, so that the engine's registers and
-the neighbouring registers are clocked together.
+port early by that mean arrival, so that the engine's registers and the
+neighbouring registers are clocked together. On release 1.0's top
+scripts/clock_report.tcl gives a mean arrival of 682.5 ps for ``clk`` at SS
+and 443.5 ps at FF, with 133.0 ps and 97.1 ps of skew, and of 638.8 ps for
+``ring_clk`` at SS and 410.8 ps at FF, with 234.3 ps and 155.7 ps of skew
+(run 027). The table gives the figures of run 022's top.
 
 .. list-table:: Clock insertion of the top (scripts/clock_report.tcl, run 022)
    :header-rows: 1
@@ -81,11 +86,9 @@ the neighbouring registers are clocked together.
      - 540.6
      - 202.3
 
-Run 022 recorded no ``ring_clk`` figure at FF and no figure at TT. At FF
-``ring_clk`` reached 425.5 ps with 170.4 ps of skew in run 020, whose routes
-did not yet cross the tiles on M7. Sign-off's port skew check (farthest
+Run 027 recorded no figure at TT. Sign-off's port skew check (farthest
 port register from the mean, at most 50 ps for ``clk`` and 500 ps for
-``ring_clk``) passed at every corner in run 022.
+``ring_clk``) passes at every corner on release 1.0's top (run 027).
 
 Port timing
 -----------
@@ -224,12 +227,11 @@ had +4,420.8 ps (``scan_in``) and +6,324.7 ps (``scan_out``) of setup at SS.
 Sign-off reports one path an endpoint, so a port whose endpoints all have a
 worse path from elsewhere does not appear.
 
-These figures predate the present top. Since run 014 the ports are gated in
-reset, the scan trees are built by position, the clock stage aligns the
-port registers, an ECO stage follows the route and the top's routes cross
-the tiles on M7. No later run records the slack of each port. The one port
-path among the misses of run 022 is ``irq``, at -10.5 ps of setup at SS
-from ``u_reset_sync/stage_2``.
+These figures are of run 014's top, which predates the ports' gating in
+reset, the scan trees built by position, the alignment of the port
+registers, the ECO stage and the routes across the tiles on M7. No later
+run records the slack of each port. On release 1.0's top every port path
+meets sign-off's setup and hold in every mode (run 027).
 
 Resets
 ------
@@ -360,10 +362,10 @@ interface* (section Power sequence). A new power-up waits until
 
 No sign-off mode times the direct path, because func and tiles_off hold
 ``tile_pwr_ok`` constant and shift holds the clamps open.
-``scripts/pwr_ok_timing.tcl`` times it with ``tile_pwr_ok`` free. On the
-top's final files of run 022 the bound is met by 61.8 ps at SS and 269.3 ps
-at FF, and the recovery and removal checks of ``rail_fall`` by 587.0 ps and
-136.3 ps at SS.
+``scripts/pwr_ok_timing.tcl`` times it with ``tile_pwr_ok`` free. On
+release 1.0's final top the bound is met by 50.9 ps at SS and 288.0 ps at
+FF, and the recovery and removal checks of ``rail_fall`` by 570.3 ps and
+143.6 ps at SS (run 027).
 
 .. list-table:: Power-off checks
    :header-rows: 1
@@ -397,9 +399,9 @@ at FF, and the recovery and removal checks of ``rail_fall`` by 587.0 ps and
        every tile matching the model
      - 019, routed netlist before its ECO
 
-None of the netlist checks has run on the top's final files of run 022.
-The rail-loss and power-down runs were started on run 020's final netlist
-but did not end.
+On release 1.0's final top (run 027) the clamp check finds 1,048 of
+1,048, and the three netlist runs pass with the cycle counts and blocks of
+the table.
 
 Supplies and bumps
 ------------------
@@ -457,8 +459,9 @@ of the benches), at TT. ``VDD_TILE`` carries eight times the tile's
 sign-off's power check gave on run 020's routed top before its ECO with
 each tile counted at that figure, and ``VDD`` carries the rest. Each
 current is the power divided by 0.70 V. With the tiles off ``VDD_TILE``
-carries no current. The current on ``VDD`` in tiles_off was not measured,
-and power has not been run on the top of run 022.
+carries no current. The current on ``VDD`` in tiles_off was not measured.
+Sign-off's power check gives 334.9 mW for release 1.0's engine at the
+workload (run 027).
 
 The static drop at 1.25 times the workload power is divided as 2.25%
 for the top, from the bumps to the tile pins, and 0.75% for the tile, and
@@ -491,8 +494,10 @@ workload power, as 1.8% and 0.6%.
 
 The last column adds the tile's own drop at 1.25 times the workload, 0.42%
 on ``VDD_TILE`` and 0.40% on ``VSS``, to the top's. The tile's sign-off
-gave 0.337% at the workload (run 017). IR drop has not been run on the top
-of run 022.
+gave 0.337% at the workload (run 017). On release 1.0's top sign-off's ir
+check passes (run 027), and scripts/ir_scaled.tcl gives 1.12% on ``VDD``,
+1.30% on ``VDD_TILE`` and 1.34% on ``VSS`` at 1.25 times the workload, or
+1.72% and 1.75% with the tile's drop (run 027).
 
 Scan
 ----
@@ -530,13 +535,12 @@ their ports through the tile's clamps, which ``scan_mode`` holds open.
      - 3,460
      - every ring_clk flop
 
-The 20 chains held 41,296 flops in run 014. Chain 19 was the longest, and
-a load took its 3,460 shift cycles, 34.6 us at 100 MHz. These lengths
-predate the RTL changes that followed run 014. Scan shift on the routed
-netlists of run 018's top and run 017's tile passed with 41,295 flops in
-the 20 chains, the tile's two chains at 2,195 flops each, but the lengths
-of the top's own chains were not recorded there. Scan shift has not been
-run on the top of run 022.
+The table gives the chains of run 014's netlists, 41,296 flops in all.
+Chain 19 was the longest, and a load took its 3,460 shift cycles, 34.6 us
+at 100 MHz. On release 1.0's final netlists scan shift passes through the
+20 chains with 41,295 flops, the tile's two chains at 2,195 flops each (run
+027). The lengths of the top's own chains were not recorded on release
+1.0.
 
 A test starts with ``scan_mode`` at 1 and ``rst_n`` and ``ring_rst_n``
 high. ``scan_mode`` holds ``tile_pwr_req`` high, passes the tile clock, opens
@@ -567,32 +571,33 @@ Tile inside the engine
 ----------------------
 
 The tile views are used to build and time the top. The tile's port budgets
-count from the tile's own mean clock arrival and are given in the
-specification (section Clocks, table Tile port budgets). Every input of the
-tile except ``clk``, ``scan_en`` and ``scan_mode`` may change up to 30 ps
-before that arrival (a sign-off budget of ``input_ns = [-0.03, max]``), so
-the tile keeps its own hold margin on every input and does not rely on the
-top's tree being exact. On run 020's final top, scripts/clock_report.tcl
-put the tiles' registers +0.2 to +24.7 ps from the mean of the top's
-``clk`` registers at SS and -7.9 to +2.0 ps at FF (estimates from the
-tile's views). Run 022 recorded no such figure.
+count from the tile's own mean clock arrival, and every input but ``clk``,
+``scan_en`` and ``scan_mode`` may change up to 30 ps before that arrival
+(a sign-off budget of ``input_ns = [-0.03, max]``; specification, section
+Clocks, table Tile port budgets), so the tile does not rely on the top's
+tree being exact. On run 020's final top, scripts/clock_report.tcl put
+the tiles' registers +0.2 to +24.7 ps from the mean of the top's ``clk``
+registers at SS and -7.9 to +2.0 ps at FF (estimates from the tile's
+views). Run 027 did not record this figure on release 1.0's top.
 
-The tile's Liberty views carry the tile's 5% on-chip variation, the fast
-view gives each clocked output its early arrival, and each input check
-and clocked output is a table over the clock pin's transition from 5 to
-120 ps and the input's from 5 to 160 ps; the clock's insertion is given at
-30 ps of clock slew (finding C9
-of *Portumna-DMSR design review*; specification, section Clocks). A top
-that gives a slower edge reads the tables by extrapolation. On run 027's
-routed top the views read setup at SS -0.0 to +4.9 ps and hold at FF -2.3
-to +10.6 ps against flat timing with the tile netlists (run 029), where the
-views without derates and tables had read up to 52.8 ps of setup and
-17.1 ps of hold better than flat. The hold difference is largest at the
-registers that capture the tile outputs, because the view puts the tile's
-clock pin load on the top's clock driver as one capacitance; a top that
-uses the views keeps 20 ps of hold margin there beyond the clock's. Flat
-timing (scripts/flat_timing.tcl) gives the figures to hold, and
-scripts/abstract_check.tcl compares the views against it.
+The tile's Liberty views of release 1.0 carry no derate (finding C9 of
+*Portumna-DMSR design review*). A chip that times the engine by them reads
+setup into the tiles up to 52.8 ps better than the layout at SS and hold
+out of them up to 17.1 ps better at FF (run 027, see Sign-off status). The
+flow now writes views that carry the tile's 5% on-chip variation, give each
+clocked output its early arrival in the fast view, and give each input
+check and clocked output as a table over the clock pin's transition from 5
+to 120 ps and the input's from 5 to 160 ps, with the clock's insertion at
+30 ps of clock slew (specification, section Clocks). A top that gives a
+slower edge reads the tables by extrapolation. On run 027's routed top
+these views read setup at SS -0.0 to +4.9 ps and hold at FF -2.3 to
++10.6 ps against flat timing with the tile netlists (run 029). The hold
+difference is largest at the registers that capture the tile outputs,
+because the view puts the tile's clock pin load on the top's clock driver
+as one capacitance, so a top that uses the views keeps 20 ps of hold margin
+beyond the clock's at every register behind a tile. No release carries
+these views yet. Flat timing (scripts/flat_timing.tcl) gives the figures
+to hold, and scripts/abstract_check.tcl compares the views against it.
 
 Views
 -----
@@ -683,10 +688,10 @@ so a hand-off without it is incomplete.
 
 The tile Liberty is a timing model of the routed tile, written one corner a
 session from the flow constraints of the tile and the flow's SPEF, and holds
-no power data. The views in use were written from run 017's final tile,
-and runs 019, 020, 022, 023 and 025 wrote them again with the same
-checksums. Run 027's manifest (runs/027-handoff-manifest.csv) lists every
-file of that hand-off with its SHA-256.
+no power data. The views of release 1.0 come from run 017's final tile,
+and run 027 wrote them again with the same checksums. Its manifest
+(runs/027-handoff-manifest.csv) lists every file of that hand-off with its
+SHA-256.
 The top has no LEF and no Liberty of its own. The chip therefore times the
 engine from the two netlists and their SPEF, with the tile netlist and SPEF
 read once for each of the eight instances.
@@ -705,12 +710,16 @@ FF and 40.7 mW. On the top's final files setup is +3.4 ps at SS and hold
 the ``tiles_off`` mode reads the same worst paths and figures as ``func``
 (run 025's sign-off, on the same top up to its ECO route), none of which
 runs through a tile; the four-state runs on the final netlist, scan shift,
-the ``tile_pwr_ok`` bound (+50.9 ps at SS, +288.0 ps at FF), the clock
-report, the SLVT share and the clamp count pass. The items below are open,
-and each stands in signoff/pending with its figure. The margins at
-sign-off are a few picoseconds: a chip that times the engine flat from the
-netlists and SPEF, as the views section above describes, reads the flat
-figures.
+the ``tile_pwr_ok`` bound (see Rail loss), the clock report, the SLVT share
+and the clamp count pass. The margins at sign-off are a few picoseconds: a
+chip that times the engine flat from the netlists and SPEF, as the views
+section above describes, reads the flat figures.
+
+The items below are open on release 1.0. The flow has changed for both
+since (*Portumna-DMSR specification*, sections Floorplan and Clocks), and
+so has the RTL, but no release carries the changes, and the current RTL
+(commit 79353fb) has no sign-off verdict yet (specification, section
+Release).
 
 .. list-table:: Open items
    :header-rows: 1
@@ -722,7 +731,8 @@ figures.
    * - tile views against flat timing (scripts/abstract_check.tcl)
      - views better than flat by up to 52.8 ps of setup at SS (201 of 391
        endpoints over the margin) and 17.1 ps of hold at FF (202 of 407),
-       against which the flow keeps 40 ps and 20 ps at the tile pins
+       against which release 1.0's flow keeps 40 ps and 20 ps at the tile
+       pins
      - 10 ps
      - 027
    * - routed tile utilisation (scripts/check_floorplan.tcl)
@@ -737,6 +747,3 @@ These were not checked in full:
 - The direct path of ``tile_pwr_ok`` to the clamps is timed by
   ``scripts/pwr_ok_timing.tcl`` and by no sign-off mode (see Rail loss).
 - Sign-off does not judge the UPF or which supply a cell is on.
-- The tile views carry no derate (finding C9); a chip that times the
-  engine by them reads setup into the tiles up to 52.8 ps better than the
-  layout at SS and hold up to 17.1 ps better at FF (run 027).

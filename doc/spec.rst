@@ -9,11 +9,9 @@ hardened partition placed eight times as ``u_tile_0`` to ``u_tile_7``) under
 an always-on top (``dmsr_top``). Each tile computes one vertical stripe of
 the frame with two fused INT8 convolution layers and holds five SRAM macros,
 so the engine has 40 macros. The plan estimated 26,000 cells for each tile
-and 14,000 for the top's own logic, about 222,000 placed cells in all. These
-were estimates. The first synthesis of the tile gave 33,476 cells (run 001),
-and the routed tile of run 017 has 38,048 cells without fill and taps, or
-304,384 in the eight tiles. The routed top of run 018 has 31,003 logic
-cells of its own. Cells and layers gives both levels' cells by kind.
+and 14,000 for the top's own logic, about 222,000 placed cells in all. The
+layout holds more, and section Cells and layers gives both levels' cells by
+kind.
 
 The first layer is a 5 x 5 convolution to 8 channels with the noise code as
 an extra input. Its weights are selected per pixel by mosaic phase, as in
@@ -401,12 +399,9 @@ activation a cycle (input 2 (t - 9) + l div 12 in MAC cycle t), so only two
 
 Every output of the tile but ``cfg_ready`` (which is ``rst_n`` itself) comes
 straight from a register with a synchronous reset, so no reset gate lies on
-an output arc. Gating the outputs with ``rst_n`` had put about 300 ps on the
-output arcs seen at the top and 177 slew misses on the reset net in the
-routed tile (run 003), and 340 ps on the ``rst_n`` to ``s_raw_tready`` arc of
-lane 7's credit path, which missed by 47 ps in the top's placement (run
-006).
-``scan_out`` is tied low in the RTL and connected to the chains by the flow.
+an output arc. Gating the outputs with ``rst_n`` put about 300 ps on the
+output arcs seen at the top (run 003). ``scan_out`` is tied low in the RTL
+and connected to the chains by the flow.
 
 Arithmetic
 ~~~~~~~~~~
@@ -673,68 +668,19 @@ word of the top registers) are written on gated clocks from the same
 ``scan_mode`` passes these clocks in shift.
 
 The tile views that the top is built from (LEF, and Liberty at the slow,
-typical and fast corners) are written from the tile's final database, after
-the ECO stage, one corner a session. Each session reads the SPEF that the
-flow extracted from that database and the tile's flow constraints. The
-clock port is left without a driving cell, because ``write_timing_model``
-would otherwise count the driver's delay into every arc of the model. Views
-of run 013 and earlier carry no wire delay, because ``extract_parasitics``
-alone did not reach the timer. CI, which stops at placement, writes its
-views from the placed tile with estimated wires. The views give the tile's
-clock insertion as its minimum and maximum clock tree path.
-
-.. list-table:: Tile clock insertion (views of run 017)
-   :header-rows: 1
-
-   * - corner
-     - minimum (ps)
-     - maximum (ps)
-   * - slow
-     - 163.2
-     - 217.7
-   * - typical
-     - 128.6
-     - 175.4
-   * - fast
-     - 109.8
-     - 151.1
-
-The top's clock tree is built by TritonCTS for clk and ring_clk, with sink
-clustering, BUFx12f and BUFx16f buffers and a BUFx24 root (``CTS_ARGS`` in
-flow/dmsr_top/config.mk). The tool takes each tile's insertion delay from
-its Liberty view, as it does by default, so the tree clocks a tile's
-``clk`` pin earlier than the top's registers by the tile's insertion. After
-the tree, flow/dmsr_top/clock.tcl puts a BUFx4 step ahead of a tile's
-``clk`` pin as long as the step brings the tile's registers (the pin
-arrival and the mean insertion of the view) nearer the mean arrival at the
-top's clk registers at both corners. The insertion delay and skew of both
-levels as built are given by scripts/clock_report.tcl: the tile's in run
-017 (228.5 ps mean and 28.7 ps skew at SS). In run 018 the tile clk pins
-came -15.7 to +11.1 ps from the mean of the top's clk registers at SS after
-one step each; the top's own report failed there on partly annotated clock
-drivers, and sign-off measured a port skew of 92.5 ps.
-
-Since run 024 the clock stage first buffers every clock net longer than
-50 um (``repair_clock_nets -max_wire_length 50``), before any of the
-alignment below, so that the alignment, the timing repair and the routing
-all see the tree as sign-off times it; no ECO round edits a clock net
-(finding C10 of *Portumna-DMSR design review*). In run 024 it put 165
-buffers in 79 nets, on top of the tree builder's 50 in 18. Wires that cross
-a tile keep their length, since their buffers are legalised at the tile's
-edges. Run 023's clock nets of 81 to 97 um had left 82.4 ps of slew at
-register clock pins at TT against sign-off's 60 ps; run 024's sign-off read
-39.2 ps at most.
-
-The tile's timing views are written by flow/lib/abstract.tcl from the
-tile's final database and SPEF, one corner a session (finding C9 of
-*Portumna-DMSR design review*). ``write_timing_model`` alone leaves out the
-tile's 5% on-chip variation, takes the whole model at the slews of the
-session that writes it (each input check one number, each clocked output a
-table over the load only, the clock's insertion one number), and counts a
-driving cell on the clock port into every arc. Timed with such views, run
-027's routed top read setup into the tiles up to 52.8 ps better at SS than
-flat timing with the tile netlists, and hold out of them up to 17.1 ps
-better at FF. The session therefore:
+typical and fast corners) are written by flow/lib/abstract.tcl from the
+tile's final database, after the ECO stage, one corner a session (finding
+C9 of *Portumna-DMSR design review*). Each session reads the SPEF that the
+flow extracted from that database and the tile's flow constraints. CI,
+which stops at placement, writes its views from the placed tile with
+estimated wires. ``write_timing_model`` alone leaves out the tile's 5%
+on-chip variation, takes the whole model at the slews of the session that
+writes it (each input check one number, each clocked output a table over
+the load only, the clock's insertion one number), and counts a driving cell
+on the clock port into every arc. Timed with such views, run 027's routed
+top read setup into the tiles up to 52.8 ps better at SS than flat timing
+with the tile netlists, and hold out of them up to 17.1 ps better at FF.
+The session therefore:
 
 * drives no input, and writes the model once for each pair of a clock
   slew of 5, 30, 60 and 120 ps and a data input slew of 5, 20, 40, 80 and
@@ -778,33 +724,77 @@ hold at FF there read -3.7 ps in sign-off's reports and -11.1 ps in flat
 timing. Sign-off's mode constraints keep the specification's
 uncertainty.
 
-The tree builder places its last taps where the tiles leave room, mostly
-in the middle channel, and hangs leaves far up the vertical channels on them
-through long buffered wires. In run 019 this clocked 293 merge registers in
-the channel between tiles 1 and 2 up to 125 ps after the mean of the top's
-clk registers at SS (placement estimate, derates lifted), which took up to
-ten hold buffers behind each clamp there. Before the tile pins are aligned,
-flow/dmsr_top/clock.tcl therefore takes the leaf buffers in groups by the
-net that feeds them. A group more than 30 ps late at either corner gets a
-tap of its own beside its centre, fed from whichever of the four nearest
-earlier tree nodes brings it nearest the mean, and the buffers left without
-loads are removed. A group more than 30 ps early at both corners gets one
-more buffer ahead of it. In run 020, three rounds moved ten groups, and the
-top's clk registers then reach from 608.2 to 736.6 ps at SS against 607.9
-to 796.1 ps in run 019, with a mean of 661.6 ps (both after the whole clock-tree stage).
+The table gives the tile's clock insertion in run 017's views, as its
+minimum and maximum clock tree path.
 
-The same script then aligns the registers on clk port paths, which it finds
+.. list-table:: Tile clock insertion (views of run 017)
+   :header-rows: 1
+
+   * - corner
+     - minimum (ps)
+     - maximum (ps)
+   * - slow
+     - 163.2
+     - 217.7
+   * - typical
+     - 128.6
+     - 175.4
+   * - fast
+     - 109.8
+     - 151.1
+
+The top's clock tree is built by TritonCTS for clk and ring_clk, with sink
+clustering, BUFx12f and BUFx16f buffers and a BUFx24 root (``CTS_ARGS`` in
+flow/dmsr_top/config.mk). The tool takes each tile's insertion delay from
+its Liberty view, as it does by default, so the tree clocks a tile's
+``clk`` pin earlier than the top's registers by the tile's insertion.
+flow/dmsr_top/clock.tcl then works on the tree in the four steps below, in
+this order.
+
+The script first buffers every clock net longer than 50 um
+(``repair_clock_nets -max_wire_length 50``), so that the balancing and
+alignment, the timing repair and the routing all see the tree as sign-off
+times it, and no ECO needs to edit a clock net (finding C10 of
+*Portumna-DMSR design review*; section Post-route ECO). Clock nets of 81
+to 97 um left 82.4 ps of slew at register clock pins at TT against
+sign-off's 60 ps (run 023), and with the buffers sign-off reads 39.2 ps at
+most (run 024). Wires that cross a tile keep their length, since their
+buffers are legalised at the tile's edges.
+
+The script then balances the leaf buffers in groups by the net that feeds
+them. The tree builder places its last taps where the tiles leave room,
+mostly in the middle channel, and hangs leaves far up the vertical channels
+on them through long buffered wires, which clocked 293 merge registers in
+the channel between tiles 1 and 2 up to 125 ps after the mean of the top's
+clk registers at SS and took up to ten hold buffers behind each clamp there
+(run 019, placement estimate, derates lifted). A group more than 30 ps late
+at either corner gets a tap of its own beside its centre, fed from
+whichever of the four nearest earlier tree nodes brings it nearest the
+mean, and the buffers left without loads are removed. A group more than
+30 ps early at both corners gets one more buffer ahead of it. The step
+runs for at most three rounds. With it the top's clk registers reach from
+608.2 to 736.6 ps at SS (run 020), against 607.9 to 796.1 ps without it
+(run 019), both after the whole clock-tree stage.
+
+Next, a BUFx4 step goes ahead of a tile's ``clk`` pin as long as the step
+brings the tile's registers (the pin arrival and the mean insertion of the
+view) nearer the mean arrival at the top's clk registers at both corners.
+
+Last, the script aligns the registers on clk port paths, because sign-off
+holds each of them within 50 ps of the mean clock arrival at every corner
+and measured a port skew of 92.5 ps on the tree of run 018. It finds them
 by walking the netlist from the ports through combinational cells. A
-register more than 25 ps from the mean at either corner gets a BUFx2 delay
-buffer at its clock pin if it is early, or takes its clock from the net one
-buffer (or one inverter pair) nearer the root if it is late, never past a
-clock gate. The registers are treated in rounds, with one wire estimate a
-round. In run 019 the 325 port registers took 191 delay buffers and 4 moves
-and all came within 25 ps of the mean at the flow's estimate. Since run 024
-a late register is only reported, not moved: in run 023 every move was
-undone, and in run 024 a move onto a net that the long-wire repair had made
-stopped the stage with EST-0104 (``move_late_registers`` in the script).
-Run 024's first top took 154 delay buffers and left none outside 25 ps.
+register more than 25 ps from the mean at either corner and early at both
+gets a BUFx2 delay buffer at its clock pin. A late register is only
+reported (``move_late_registers`` in the script is off), because taking its
+clock from the net one buffer nearer the root stopped the stage with
+EST-0104 on a net that the long-wire repair had made (run 024). The
+registers are treated in rounds, with one wire estimate a round. Run 024's
+first top took 154 delay buffers and left none outside 25 ps.
+
+The insertion delay and skew of both levels as built are given by
+scripts/clock_report.tcl: the tile's in run 017 (228.5 ps mean and 28.7 ps
+skew at SS).
 
 Cells at the tile boundary are placed by script. After global placement
 (flow/dmsr_top/place.tcl) a register that drives an input of exactly one
@@ -1148,27 +1138,21 @@ The tile outline is a 1.6:1 rectangle with its long side east to west, and
 the utilisation measured on the routed tile (cells, taps and macros over the
 core area) must read 53% within half a point.
 
-The five macros cover 4 x (16.72 x 42) + 16.72 x 84 = 4,213 um2. The core
-was first sized from the plan's estimate of 3,300 um2 of cells at 26,000
-cells, which gave 7,513 / 0.53 = 14,176 um2, or 151 x 94 um. The estimate
-was low, and every later size comes from a measured area. The first
-synthesis at 24 lanes gave 33,476 cells and 8,370 um2 with the macros, so
-4,157 um2 of cells (run 001). The first placement gave 8,711 um2 of cells,
-taps and macros, because taps, repair and buffers add area that synthesis
-does not show. The outline was resized once from it in run 002, with 3%
-added to the 4,498 um2 of cells and taps for the clock tree and hold
-buffers:
-
-   (8,711 + 0.03 x 4,498) / 0.53 = 16,690 um2 at 1.6:1
-
-The core is rounded to whole rows, with its north edge on the 2.16 um grid
-of the rows and the M4 tracks so that the macro pins sit on track.
-
-The first routed tile (run 008) measured 54.4%, 9,073 um2 of cells, taps
-and macros, so the outline was resized a second time to hold that area at
-53%. The die width is chosen so that the tile pitch at the top (die width
-plus a 12 um channel) lies on the M5 track grid and divides into 16 pitches
-of the top's M7 straps on the 1 nm grid.
+The five macros cover 4 x (16.72 x 42) + 16.72 x 84 = 4,213 um2. The
+outline is sized from the area of a routed tile, because taps, repair, the
+clock tree and hold buffers add area that synthesis does not show (finding
+R12 of *Portumna-DMSR design review*). The plan's estimate of 3,300 um2 of
+cells at 26,000 cells gives 7,513 / 0.53 = 14,176 um2, or 151 x 94 um. The
+first synthesis at 24 lanes gave 33,476 cells and 8,370 um2 with the
+macros, so 4,157 um2 of cells (run 001), and the first placement 8,711 um2
+of cells, taps and macros (run 002). The figures of runs 001 and 002 rest
+on the typical-only Liberty of the SRAM macros and are estimates. The
+outline holds the 9,073 um2 of cells, taps and macros of the first routed
+tile (run 008) at 53%. The core is rounded to whole rows, with its north
+edge on the 2.16 um grid of the rows and the M4 tracks so that the macro
+pins sit on track. The die width is chosen so that the tile pitch at the
+top (die width plus a 12 um channel) lies on the M5 track grid and divides
+into 16 pitches of the top's M7 straps on the 1 nm grid.
 
 .. list-table:: Tile outline (second resize, from run 008)
    :header-rows: 1
@@ -1181,18 +1165,22 @@ of the top's M7 straps on the 1 nm grid.
      - (2.160, 2.160) to (167.184, 105.840), 165.024 x 103.680 um, 1.592:1,
        17,110 um2
    * - routed utilisation
-     - 53.02% (run 013), 54.4% (run 017, flow report)
+     - 53.01% (run 033); release 1.0's tile 54.4% (run 017, flow report)
 
-The first outline (run 002) was 167.616 x 105.840 um with a core of 163.296
-x 102.060 um, placed at 52% and routed at 54.4% (run 008). The figures of
-runs 001 and 002 rest on the typical-only Liberty of the SRAM macros and are
-estimates.
+The die is 1.568:1 against the outline's 1.6:1, a miss that stands in
+signoff/pending (run 033), because no outline on the grids above meets the
+aspect, 53% and the die's area together.
 
-The routed tile of run 013 read 53.02% in this outline. The 30 ps input hold
-budget (see Clocks) added about 3,300 hold buffers, and the final report of
-run 017 gives 9,314 um2 of cells, taps and macros, which is 54.4% of the
-core and above the 53.5% that the half point allows. The floorplan check has
-not been recorded on run 017.
+The tile's clock stage repairs hold to a margin of 10 ps
+(``HOLD_SLACK_MARGIN`` in flow/dmsr_tile/config.mk). Release 1.0's tile was
+built with a margin of 20 ps, which put in 5,173 hold buffers at its clock
+stage (run 017), most of them into scan inputs on chain hops that met hold
+without them (finding C8). Its final report gives 9,314 um2 of cells, taps
+and macros (run 017), 54.4% of the core and above the 53.5% that the half
+point allows, and scripts/check_floorplan.tcl reads 54.44% on it (run 027).
+The tile's 30 ps input hold budget (see Clocks) is not the cause, since
+with a 10 ps budget the clock stage still put in 5,007 hold buffers (run
+030).
 
 The macros form three columns of 16.72 x 84 um: LB over W0, W1 over W2, and
 FB alone. All three stand flush with the north edge of the core, which
@@ -1464,7 +1452,7 @@ add.
      - source points where the top's M7 straps meet the tile's M6 pins
      - every cell and macro
 
-The tile's check is to be fed only at the M7 via points, so that the drop
+The tile's check is fed only at the M7 via points, so that the drop
 along the tile's M6 straps between two top straps counts in the tile's share
 (finding R11 of *Portumna-DMSR design review*). That drop grows with the
 square of the strap pitch. It is about 0.7% at a 60 um pitch and 20 mW a
@@ -1547,15 +1535,15 @@ mA at 1.25 times (72 mA over 300 vias a net), and drops about 1 mV. The
 0.2% of the 2.25%, and the rest is left to the mesh and to the channels.
 
 In the channels the top's cells are fed along their M1 and M2 rails, about
-28 ohm/um together, from the nearest M5 strap. Two faults of run 014's grid
-were found there. The macro grid's 1 um halo stopped the M5 straps short of
-the middle channel's northmost ``VDD`` rail, which lies exactly 1 um from
-the north tiles. That rail was fed only along itself from the vertical
-channels, so a clock buffer in the middle of it dropped 16.0% at the
-workload. A halo of 0.5 um lets the straps reach it. At 5.4 um pitch a row
-in a 12 um channel could end up to 4 um from its strap, and a 16x buffer
-among the clamps east of tile 1 dropped 5 mV at 1.25 times along its rails
-alone. The M5 straps are therefore at 2.7 um, where that drop is 2.3 mV.
+28 ohm/um together, from the nearest M5 strap. The macro grid's halo around
+the tiles is 0.5 um, so that the M5 straps reach the middle channel's
+northmost ``VDD`` rail, which lies exactly 1 um from the north tiles. With
+a 1 um halo that rail was fed only along itself from the vertical channels,
+and a clock buffer in the middle of it dropped 16.0% at the workload (run
+014). The M5 straps are at 2.7 um pitch, because at 5.4 um a row in a 12 um
+channel could end up to 4 um from its strap, and a 16x buffer among the
+clamps east of tile 1 dropped 5 mV at 1.25 times along its rails alone (run
+014). At 2.7 um that drop is 2.3 mV.
 
 The extra M5 straps cost 6% of the M5 routing resource in global routing,
 and their via stacks 4% of M3 and 2% of M4. Global routing of run 014's
@@ -1592,12 +1580,10 @@ grid, with 484,473 um of wire against 483,685 um.
      - 1.76%
      - 3.0%
 
-The steps were measured one at a time. The halo alone took ``VDD`` to
-1.07%. The M8 and M9 straps then took ``VDD_TILE`` to 1.25% and ``VSS`` to
-1.97%, worst at the 16x buffer in the channel east of tile 1, and the M5
-pitch took ``VSS`` to 1.36%. The figures rest on run 013's tile power and
-the typical-only SRAM views. Sign-off's own ir check has not been run on
-this grid, and neither have detailed routing and DRC.
+The figures rest on run 013's tile power and the typical-only SRAM views.
+On this grid, sign-off's ir, routing and DRC checks pass on the routed top
+of release 1.0 (run 027), DRC on the windows that sign-off draws
+(*Portumna-DMSR integration*, section Sign-off status).
 
 Cells and layers
 ----------------
@@ -1626,23 +1612,21 @@ tile clock gate and the ring_clk gates are the kit's RVT ICG.
        straps over the whole die, M8 and M9
 
 The top's signals cross the tiles on M7, which the tiles' abstract leaves
-free (it blocks M1 to M6). The global router, however, kept M7 over the
-tiles closed while M8 lay outside its routing range: in run 020 fourteen
-clock nets between the middle channel and the margins went round the tiles
-through the vertical channels on M4 to M6, with up to 336 um of wire for
-131 um between the pins and up to 146 ps of wire delay at SS. Routed afresh
-on that run's database with M8 in the range at zero capacity, such a net
-crossed the tile on 110 um of M7 and left no guide on M8. Every global
-route of the top therefore runs with the ranges M2-M8 for signals and M4-M8
-for the clock and M8's capacity set to zero (flow/dmsr_top/layers.tcl,
-called by the routing stage's hooks route_open.tcl and route_close.tcl and
-by both ECO rounds); a route guide on M8 stops the stage, and the flow's
-ranges (M2-M7, clock M4-M7) come back before the detailed route, so M8
-carries no signal wire.
+free (it blocks M1 to M6). Every global route of the top runs with the
+ranges M2-M8 for signals and M4-M8 for the clock and M8's capacity set to
+zero (flow/dmsr_top/layers.tcl, called by the routing stage's hooks
+route_open.tcl and route_close.tcl and by the ECO), because with M7 the top
+of its range the global router kept M7 over the tiles closed (finding
+C11). Fourteen clock nets between the middle channel and the margins then
+went round the tiles through the vertical channels on M4 to M6, with up to
+336 um of wire for 131 um between the pins and up to 146 ps of wire delay
+at SS (run 020). A route guide on M8 stops the stage, and the flow's ranges
+(M2-M7, clock M4-M7) come back before the detailed route, so M8 carries no
+signal wire.
 
 The flow's final report counts the cells of a level by kind. The table
-gives the tile after the ECO stage. The top's own count will come from run
-018.
+gives the tile of release 1.0 (run 017, whose ECO changed no cell) and the
+top of run 018 before its ECO.
 
 .. list-table:: Cells by kind (flow's final report, before the ECO)
    :header-rows: 1
@@ -1694,32 +1678,30 @@ gives the tile after the ECO stage. The top's own count will come from run
      - 52,686
      - 120,891
 
-The routed tile of run 013 had 34,719 cells, 1,872 of them hold buffers,
-and the routed top of run 014 31,146 logic cells with 8,246 hold buffers.
-The eight tiles and the top together hold 335,347 placed logic cells
-(8 x 38,043 + 31,003), against the plan's estimate of 222,000.
-The growth comes from the 30 ps input hold budget of the tile (see
-Clocks), which the hold buffers of the clock-tree stage meet. In run 025,
-with 20 ps more hold margin in the flow at the tile pins and the merge
-registers behind the tiles, the top's clock stage put in 8,443 hold
-buffers (run 024: 5,988), its ECO edited 837 cells, and sign-off counted
-34,033 placed cells at the top (run 024: 31,264); the eight tiles and the
-top then hold 338,377 placed cells (8 x 38,043 + 34,033).
+Release 1.0 holds 338,377 placed cells (8 x 38,043 + 34,033, counted by
+sign-off in runs 025 and 027), against the plan's estimate of 222,000. Much
+of the growth is hold buffers. The tile's clock stage put in 5,173 with the
+20 ps hold margin of release 1.0 (run 017; see Floorplan, Tile), and the
+top's put in 8,443 with the 20 ps more hold margin that release 1.0's flow
+kept at the tile pins and the merge registers behind the tiles (run 025;
+see Clocks for the margins that the flow keeps now). The tile as now
+built, with a 10 ps hold margin, has 34,934 cells (run 033).
 
 Post-route ECO
 --------------
 
 The last stage of each level is a post-route repair (flow/lib/eco.tcl, with
 the level's settings in flow/dmsr_tile/eco.tcl and flow/dmsr_top/eco.tcl).
-The Makefile macro ``eco`` runs it as the flow variant eco, which starts
+Each level has one ECO round. It runs as the flow variant eco, which starts
 from the routed database of the base variant and the SPEF that the flow
-extracted from it. The database is timed with the level's flow constraints
-at the slow and fast corners before the repair.
+extracted from it, as one make stage at the tile (the Makefile macro
+``eco``) and as two at the top (see step 4). The database is timed with the
+level's flow constraints at the slow and fast corners before the repair.
 
 .. list-table:: ECO repair settings
    :header-rows: 1
 
-   * - level and round
+   * - level
      - setup margin
      - hold margin
      - clock wires buffered over
@@ -1729,46 +1711,50 @@ at the slow and fast corners before the repair.
      - 5 ps
      - (none)
      - up to a fifth of the cells (the tool's default)
-   * - top, first round
+   * - top
      - 12 ps
      - 10 ps
      - (none)
      - up to 40% of the cells, with no buffer removed
 
 The tile keeps 5 ps of hold margin against its routed wires, because flat
-timing of the top takes a few ps from the tile's own paths. Each ECO judges
-the nets that it reroutes by estimate and every other net by the routed
-SPEF, read once for each corner (``read_spef -corner``), while sign-off
-extracts each corner from the routed result. Read once in a session with
-both corners loaded, the SPEF left the top's hold at FF at +10.0 ps in the
-ECO's estimate where sign-off's reports read -3.7 ps (run 036). No ECO edits a
-clock net, since the clock stage buffers every clock net over 50 um
-(section Clocks; findings C10 and C12). The top's round keeps 10 ps of
-hold in hand, on top of the 20 ps more that its constraints keep at every
-register behind the tiles (section Clocks). Removing a buffer on the
-routed top stopped the repair with GRT-0703 (run 020), so the top's repair
-removes none. The hold margin of 10 ps in the tile's clock stage stands in
-for wires that are not yet routed (finding C8). The top needs more hold
-buffers on its shift and input-stage paths than the default limit allows
-(run 012).
+timing of the top takes a few ps from the tile's own paths, while the hold
+margin of 10 ps in the tile's clock stage stands in for wires that are not
+yet routed (finding C8). The top's ECO keeps 10 ps of hold in hand, on top
+of the 20 ps more that its constraints keep at every register behind the
+tiles (section Clocks), since a 20 ps margin put in 5,765 hold buffers (run
+023), so that every net was routed again. The top needs more hold buffers
+on its shift and input-stage paths than the default limit allows (run 012).
+Removing a buffer on the routed top stopped the repair with GRT-0703 (run
+020), so the top's repair removes none.
+
+Each ECO judges the nets that it reroutes by estimate and every other net
+by the routed SPEF, read once for each corner (``read_spef -corner``),
+while sign-off extracts each corner from the routed result. Read once in a
+session with both corners loaded, the SPEF left the top's hold at FF at
++10.0 ps in the ECO's estimate where sign-off's reports read -3.7 ps (run
+036). No ECO edits a clock net, since the clock stage buffers every clock
+net over 50 um (section Clocks; findings C10 and C12).
 
 The stage runs these steps:
 
 1. The fill cells are removed, and inside an incremental global route that
    collects every net changed from the first edit on, slews and loads are
-   repaired, and ``repair_timing`` runs with the settings above. A level can
-   still ask for its clock wires over a limit to be buffered
-   (``repair_clock_nets``); neither level does.
+   repaired, and ``repair_timing`` runs with the settings above. A hold
+   endpoint that ``repair_timing`` leaves short of its margin (RSZ-0064)
+   gets a chain of BUFx2 buffers at its pin, sized from its slack, for at
+   most three rounds. A level can ask for its clock wires over a limit to
+   be buffered (``repair_clock_nets``); neither level does.
 2. Only new and resized cells are legalised, and every other cell stays
    where it is.
 3. Nets whose pins changed or moved lose their wires, and at the top so do
    the signal nets of every cell within 0.05 um of a new, resized or moved
    cell, so that their pins get new access points (finding C13; 2,640 more
-   nets in run 024). The incremental global route gives them new guides. At the top every signal net loses
-   its wires once more than 4,000 cells were edited, since in run 018 the
-   routed wires around 3,094 new or resized cells held the router at 727
-   markers for 60 passes, while a route of every net takes as long as the
-   flow's own route (run 019: 7,221 s).
+   nets in run 024). The incremental global route gives them new guides. At
+   the top every signal net loses its wires once more than 4,000 cells were
+   edited, since the routed wires around 3,094 new or resized cells held the
+   router at 727 markers for 60 passes (run 018), while a route of every net
+   takes as long as the flow's own route (run 019: 7,221 s).
 4. The database is written as it stands (6_0_eco_grt.odb), and detailed
    routing runs with the flow's settings in sessions of its own
    (flow/lib/eco_route.tcl, driven by flow/lib/eco_route.sh), each reading
@@ -1777,40 +1763,35 @@ The stage runs these steps:
    wires, and the router stops with DRT-1231. The session then names the
    nets of such pins and fails, and the next session routes them afresh with
    the edit, for at most ``ECO_ROUTE_ROUNDS`` = 4 sessions, after which the
-   stage fails. Up to run 025 the route ran again in the same session: the
-   router then did not read the design again (its log shows no "Reading
-   design" before the second pin access), and both such retries stalled, at
-   570 markers in run 024 and at 736 in run 025, while the same edits of run
-   024 routed to 0 markers in a session that DRT-1231 had not stopped
-   (finding C13). At the top the repair and the route are stages of their
-   own (``eco_edit`` and ``eco``), and the route starts at the first round
-   that left no stranded nets (flow/dmsr_top/eco_route_resume.sh), so that
-   a route cut short by the end of a session resumes at its round.
+   stage fails. A new session is needed because the router, called again
+   in the same session, does not read the design again, and such a retry
+   stalled at 736 markers (run 025; finding C13). At the top the repair and
+   the route are stages of their own (``eco_edit`` and ``eco``), and the
+   route starts at the first round that left no stranded nets
+   (flow/dmsr_top/eco_route_resume.sh), so that a route cut short by the end
+   of a session resumes at its round.
 5. The antennas are checked, and fill and the supply connections are put
    back.
 6. The flow's own final report and GDS steps run on the result.
 
 The top's second ECO round on the routed result of the first, which routed
 long clock nets afresh on M7, is retired (flow/retired/README.rst names
-the commit at which it runs).
+the commit at which it runs), because it judged its new clock buffers by
+estimate and left hold worse at sign-off (finding C12).
 
-The 6_final files of the level's ECO variant are copied to build/LEVEL/final.odb, .gds, .v, .spef and .sdc. Sign-off, the tile views,
-the hand-off and the project's own scripts read these files (finding C3 of
-*Portumna-DMSR design review*).
+The level's final files are build/LEVEL/final.odb, .gds, .v, .spef and
+.sdc. The GDS and the SDC are copies of the ECO variant's 6_final files,
+and the database, netlist and SPEF are written from its 6_final database
+once more, with every net that shares its name with a cell renamed
+(flow/lib/names.tcl), since a Verilog reader refuses the two. Sign-off, the
+hand-off and the project's own scripts read these files, and the tile
+views the same layout in the ECO variant's 6_final database and SPEF
+(finding C3 of *Portumna-DMSR design review*).
 
-In run 017 the tile's ECO found a setup slack of +9.0 ps and a hold slack of
-+15.0 ps before repair (flow constraints, SS and FF, with the flow's SPEF)
-and changed no cell and no net. In run 018 the top's ECO found setup
--134.9 ps on 70 endpoints and hold -91.8 ps on 1,584 endpoints before
-repair, and left setup at -49.7 ps on 6 endpoints (``u_tile_7/rst_n`` the
-worst) and hold at 0 after the repair and two rounds of buffer chains
-(3,094 new or resized cells, 4,951 nets routed again). In run 020 the
-top's ECO found setup -184.9 ps and hold -152.9 ps before repair, buffered
-46 clock nets (57 buffers), which alone brought setup to -60.8 ps and hold
-to -22.0 ps at its estimate, and ended at -7.6 ps and +5.0 ps with 398 new
-or resized cells; its route of 779 nets converged to 0 markers in 6,075 s
-for the stage. Routed, sign-off found setup -77.2 ps and hold -104.2 ps at
-FF, because the rerouted clock nets came out other than estimated.
+In release 1.0 the tile's ECO found a setup slack of +9.0 ps and a hold
+slack of +15.0 ps before repair (flow constraints, SS and FF, with the
+flow's SPEF) and changed no cell and no net (run 017). The top's ECO
+edited 837 cells and routed 5,471 nets again (runs 025 and 027).
 
 Verification
 ------------
@@ -1946,8 +1927,9 @@ mode at the slow and fast corners, the grid and static IR drop, DRC and
 LVS.
 
 The project's own scripts cover the rest. Each is shown failing on a bad
-input by scripts/check_selftest.sh, and ``make own-checks`` runs them on the
-final files of both levels:
+input by scripts/check_selftest.sh. ``make test`` runs the four-state runs
+of the RTL and the test of the SRAM models, and ``make own-checks`` runs the
+others on the built levels:
 
 - four-state Icarus runs of the RTL (scripts/xstate/run.sh) in which no
   control output of either level is unknown after reset, no top output is
@@ -2006,6 +1988,14 @@ final files of both levels:
   and scan chains
 - the project's SRAM models against a write over a different old word
   (tests/run_sram_model.sh)
+
+``make signoff`` builds both levels and runs sign-off and the own checks in
+two parts. The tile's sign-off and the own checks that read only the tile,
+the synthesised top or the floorplanned top run one at a time beside the
+top's later stages. The top's sign-off, whose check of levels reads the
+tile's verdict, runs after the top's hand-off, beside the other own checks.
+Each part writes its exit status, and the goal fails if any part failed or
+did not run.
 
 RTL freeze
 ----------
@@ -2093,9 +2083,11 @@ the tile and at the top, with ``levels`` applied at the top on the same
 run's tile. The run started from commit 96f92ba, and commits 39e8d5e and
 68f1bbd, which change records, documents, signoff/pending and the own check
 scripts/abstract_check.tcl only, were pulled into its checkout before its
-hand-off, sign-off and own checks. Two own checks fail and stand in
-signoff/pending: the tile's routed utilisation (54.44%) and the tile's
-views against flat timing (finding C9 of *Portumna-DMSR design review*).
-runs/027-release-run.rst gives the verdicts and figures. The earlier
-release run 025 (commit 52a3cea) failed at the top on one routing short
-left by the ECO's route (finding C13).
+hand-off, sign-off and own checks. Two own checks fail on release 1.0:
+the tile's routed utilisation (54.44%, finding C8) and the tile's views
+against flat timing (finding C9 of *Portumna-DMSR design review*).
+runs/027-release-run.rst gives the verdicts and figures.
+
+The last six changes in the table of section RTL freeze came after release
+1.0. The RTL that carries them (commit 79353fb) has no sign-off verdict
+yet, and signoff/pending lists the misses that stand against it.
