@@ -287,7 +287,8 @@ check-clamps: top-eco
 # every level from a clean checkout to GDS, the sign-off command on each and the own checks; outside
 # CI, since it takes hours. The tile's sign-off and the own checks that read only the tile, the
 # synthesised top or the floorplanned top run one at a time beside the top's later stages, on
-# SIDE_CORES threads (the top's stages take TOP_CORES), since they wait for nothing else. The top's
+# SIDE_CORES threads (the top's stages take TOP_CORES), since they wait for nothing else; their make
+# runs with -j1 of its own, so that it takes no job from the top's stages. The top's
 # sign-off follows them, because its check of levels reads the tile's verdict, and runs beside the
 # rest of the own checks, one at a time (make -j2), so that the machine carries SIGNOFF_CORES and at
 # most 4 threads more. Each part writes its exit status under build/signoff_status, and the goal fails
@@ -314,7 +315,7 @@ signoff:
 
 signoff-side: tile-eco tile-abstract top-floorplan
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory -k $(built_levels) SIGNOFF_CORES=$(SIDE_CORES) signoff-tile side-checks; \
+	$(MAKE) --no-print-directory -j1 -k $(built_levels) SIGNOFF_CORES=$(SIDE_CORES) signoff-tile side-checks; \
 	echo $$? > $(SIGNOFF_STATUS)/side
 
 signoff-top: top-eco handoff signoff-side
