@@ -118,7 +118,7 @@ tile-view-slow tile-view-typical tile-view-fast: tile-view-%:
 		CORNERS=$* RUN_LOG_NAME_STEM=abstract_$*
 
 # top
-.PHONY: top-synth top-floorplan top-globalplace top-place top-cts top-route top-final top-eco-edit top-eco
+.PHONY: top-synth top-floorplan top-globalplace top-place top-cts top-route top-final top-eco-edit top-eco-route top-eco
 
 # The top follows the content of the tile's views, so a tile stage that runs again and leaves them
 # as they were does not rebuild the top.
@@ -173,12 +173,23 @@ top-eco-edit: top-final
 		-- sh -c "rm -rf $(top_eco_results) && \
 		$(call orfs,dmsr_top,eco) run RUN_SCRIPT=$(PROJECT)/flow/dmsr_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(TOP)"
 
-top-eco: top-eco-edit
+top-eco-route: top-eco-edit
 	$(call stage,dmsr_top,eco) $(top_eco_results)/6_final.gds -after eco_edit -section finishing \
 		$(eco_route_files) flow/dmsr_top/eco_route_resume.sh \
 		-- sh -c "flow/dmsr_top/eco_route_resume.sh $(top_eco_results) $(ECO_ROUTE_ROUNDS) $(call orfs,dmsr_top,eco) run && \
 		$(call orfs,dmsr_top,eco) do-6_report do-gds"
-	$(call final_files,dmsr_top,eco)
+
+# A hold round on the ECO's routed result, against its own SPEF (flow/dmsr_top/eco_hold.tcl), as the
+# flow variant eco_hold, whose results are the top's final files.
+top_hold_results = $(call results,dmsr_top,eco_hold)
+top-eco: top-eco-route
+	$(call stage,dmsr_top,eco_hold) $(top_hold_results)/6_final.gds -after eco -section finishing \
+		flow/dmsr_top/eco_hold.tcl flow/lib/eco.tcl flow/dmsr_top/flow.sdc $(top_eco_inputs) $(eco_route_files) \
+		-- sh -c "rm -rf $(top_hold_results) && \
+		$(call orfs,dmsr_top,eco_hold) run RUN_SCRIPT=$(PROJECT)/flow/dmsr_top/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(top_eco_results) && \
+		$(call eco_route,dmsr_top,eco_hold) && \
+		$(call orfs,dmsr_top,eco_hold) do-6_report do-gds"
+	$(call final_files,dmsr_top,eco_hold)
 
 # sign-off's feed points: bumps at the top, the top's M7 vias on the tile pins (committed, so remade by hand)
 .PHONY: power-sources

@@ -16,7 +16,9 @@ flow=${HANDOFF_FLOW:-flow}
 out=$build/handoff
 
 commit=$(git rev-parse HEAD) || fail "cannot read the commit"
-changes=$(git status --porcelain --untracked-files=no) || fail "cannot read the checkout's changes"
+# make signoff records the tile's verdict in runs/signoff.csv before the top's hand-off, so that file
+# does not count as a change of the checkout; any other change does, and the manifest names it
+changes=$(git status --porcelain --untracked-files=no -- . ':(exclude)runs/signoff.csv') || fail "cannot read the checkout's changes"
 [ -z "$changes" ] || commit=$commit+changes
 
 # A failed run must leave no manifest behind, so the folder is emptied first and the manifest is
