@@ -179,14 +179,21 @@ top-eco-route: top-eco-edit
 		-- sh -c "flow/dmsr_top/eco_route_resume.sh $(top_eco_results) $(ECO_ROUTE_ROUNDS) $(call orfs,dmsr_top,eco) run && \
 		$(call orfs,dmsr_top,eco) do-6_report do-gds"
 
-# A hold round on the ECO's routed result, against its own SPEF (flow/dmsr_top/eco_hold.tcl), as the
-# flow variant eco_hold, whose results are the top's final files.
+# A hold round on the ECO's routed result (flow/dmsr_top/eco_hold.tcl), as the flow variant eco_hold,
+# whose results are the top's final files. It starts from the result's nets named apart from their
+# buffers and a SPEF extracted with those names (flow/lib/names.tcl), which a SPEF reader takes in
+# whole.
 top_hold_results = $(call results,dmsr_top,eco_hold)
 top-eco: top-eco-route
 	$(call stage,dmsr_top,eco_hold) $(top_hold_results)/6_final.gds -after eco -section finishing \
-		flow/dmsr_top/eco_hold.tcl flow/lib/eco.tcl flow/dmsr_top/flow.sdc $(top_eco_inputs) $(eco_route_files) \
-		-- sh -c "rm -rf $(top_hold_results) && \
-		$(call orfs,dmsr_top,eco_hold) run RUN_SCRIPT=$(PROJECT)/flow/dmsr_top/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(top_eco_results) && \
+		flow/dmsr_top/eco_hold.tcl flow/lib/eco.tcl flow/lib/names.tcl flow/dmsr_top/flow.sdc $(top_eco_inputs) $(eco_route_files) \
+		-- sh -c "rm -rf $(top_hold_results) && mkdir -p $(top_hold_results)/named && \
+		$(call orfs,dmsr_top,eco_hold) run RUN_SCRIPT=$(PROJECT)/flow/lib/names.tcl RUN_LOG_NAME_STEM=6_0_names \
+		NAMES_SOURCE=$(top_eco_results) NAMES_TARGET=$(top_hold_results)/named && \
+		mv $(top_hold_results)/named/final.odb $(top_hold_results)/named/6_final.odb && \
+		mv $(top_hold_results)/named/final.spef $(top_hold_results)/named/6_final.spef && \
+		$(call orfs,dmsr_top,eco_hold) run RUN_SCRIPT=$(PROJECT)/flow/dmsr_top/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_SOURCE=$(top_hold_results)/named && \
 		$(call eco_route,dmsr_top,eco_hold) && \
 		$(call orfs,dmsr_top,eco_hold) do-6_report do-gds"
 	$(call final_files,dmsr_top,eco_hold)
