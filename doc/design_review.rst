@@ -9,7 +9,7 @@ to R12 are the findings on the plan and S1 to S6 those on the revised plan.
 V1 and V2 are faults found in the RTL after the reviews, C1 to C5 those
 shown after the first routed top (run 014), C6 to C8 those met while
 closing runs 017 and 018, C9 and C10 those found on the routed tops of
-runs 019 and 020, C11 that found on run 020's ECO result, C12 that found on the ECO rounds of run 023, and C13 that found on the ECO route of run 024. The C rows have a table of their own below. Bench runs are named by bench and plusargs, and the project's own
+runs 019 and 020, C11 that found on run 020's ECO result, C12 that found on the ECO rounds of run 023, C13 that found on the ECO route of run 024, and C14 that found on the ECO of run 037. The C rows have a table of their own below. Bench runs are named by bench and plusargs, and the project's own
 scripts by their path. A cover that does not exist yet is marked as such.
 
 .. list-table::
@@ -483,3 +483,27 @@ covers it. The RTL frozen at commit 6d7fb63 is called the frozen RTL.
        second routed to 0 markers (7,150, 822, 645, 15, 0); sign-off's
        routing check passed on the result
      - runs 024, 025 and 028; the release run 027
+   * - C14
+     - The top's ECO timed its routed database with the SPEF that the flow
+       extracted from it. The flow names each net that ``insert_buffer``
+       makes after its buffer (``clock_tap_*``, ``tile_clock_delay*``, the
+       scan trees), and the SPEF reader took such a net's nodes
+       (``clock_tap_25:8``) for pins of the buffer (STA-1652), so those
+       clock nets had no wires in the ECO's session. Read once with both
+       corners loaded, the SPEF also left the fast corner's wire delays off
+       (run 036: hold at FF +10.0 ps at the ECO's estimate, -3.7 ps in
+       sign-off's reports). In run 037, with the SPEF read once for each
+       corner, the ECO's session timed ``clock_tap_25``'s stage at 16.8 ps
+       where sign-off reads 38.7 ps, and read hold at FF at +21.0 ps on
+       ``u_merge/gen_chain[1].gen_stage.word[22]``, where sign-off and flat
+       timing read -3.1 ps.
+     - high
+     - Each ECO reads the SPEF once for each corner (commit cf79bbb). A
+       hold round on the top's ECO result (make stage ``eco_hold``, commit
+       b78deb8) starts from the result with those nets renamed and a SPEF
+       extracted with the new names (flow/lib/names.tcl), and repairs hold
+       to 10 ps; in run 037 it read -3.1 ps at that endpoint, as sign-off
+       did, and put in 54 hold buffers. The ECO round itself still reads the
+       flow's SPEF with the old names.
+     - fixed in the hold round: run 037's top signed off with hold +7.8 ps at FF, and flat timing read +15.4 ps at SS and +6.7 ps at FF (the latter inside a tile)
+     - run 037

@@ -1695,7 +1695,8 @@ the level's settings in flow/dmsr_tile/eco.tcl and flow/dmsr_top/eco.tcl).
 Each level has one ECO round. It runs as the flow variant eco, which starts
 from the routed database of the base variant and the SPEF that the flow
 extracted from it, as one make stage at the tile (the Makefile macro
-``eco``) and as two at the top (see step 4). The database is timed with the
+``eco``) and as two at the top (see step 4). At the top a hold round on the
+ECO's routed result follows (see below). The database is timed with the
 level's flow constraints at the slow and fast corners before the repair.
 
 .. list-table:: ECO repair settings
@@ -1774,14 +1775,32 @@ The stage runs these steps:
    back.
 6. The flow's own final report and GDS steps run on the result.
 
+At the top a hold round follows on the ECO's routed result (make stage
+``eco_hold``, flow/dmsr_top/eco_hold.tcl, flow variant eco_hold), and its
+results are the top's final files. It starts from that result with every
+net that shares its name with a cell renamed and a SPEF extracted with
+those names (flow/lib/names.tcl). The flow names each net that
+``insert_buffer`` makes after its buffer (``clock_tap_*``,
+``tile_clock_delay*``, the scan trees), and a SPEF reader takes such a
+net's nodes for pins of the buffer (STA-1652), so the ECO's session, which
+reads the flow's SPEF, times those clock nets without their wires (finding
+C14 of *Portumna-DMSR design review*). The round repairs hold to a 10 ps
+margin and setup below 0, with the ECO's other settings, and routes again
+only the nets of its edits and of the cells beside them, in steps 2 to 6
+above. In run 037 the ECO's session timed ``clock_tap_25``'s stage at
+16.8 ps where sign-off reads 38.7 ps, and read hold at FF at +21.0 ps on
+``u_merge/gen_chain[1].gen_stage.word[22]`` where sign-off read -3.1 ps;
+the hold round read -3.1 ps there and put in 54 hold buffers.
+
 The top's second ECO round on the routed result of the first, which routed
 long clock nets afresh on M7, is retired (flow/retired/README.rst names
 the commit at which it runs), because it judged its new clock buffers by
 estimate and left hold worse at sign-off (finding C12).
 
 The level's final files are build/LEVEL/final.odb, .gds, .v, .spef and
-.sdc. The GDS and the SDC are copies of the ECO variant's 6_final files,
-and the database, netlist and SPEF are written from its 6_final database
+.sdc. The GDS and the SDC are copies of the 6_final files of the level's
+last variant (eco at the tile, eco_hold at the top), and the database,
+netlist and SPEF are written from its 6_final database
 once more, with every net that shares its name with a cell renamed
 (flow/lib/names.tcl), since a Verilog reader refuses the two. Sign-off, the
 hand-off and the project's own scripts read these files, and the tile
@@ -1802,8 +1821,9 @@ that mutants and netlist runs stay short, and its workload run gives the
 tile's power. The top bench (``dmsr_top_tb``) is written from the interface
 manual alone, drives all eight lanes with the stagger and models the PMIC,
 which answers ``tile_pwr_req`` on ``tile_pwr_ok``. Every run ends with
-BENCH PASS or BENCH FAIL, and all runs of one bench take at most 40 seconds
-together. The cases therefore use frames of a few block rows, because the
+BENCH PASS or BENCH FAIL. The sign-off tool advises at most 40 seconds for
+all runs of one bench together; the top bench's runs take 71 s, a
+weakness that the README lists. The cases therefore use frames of a few block rows, because the
 activity of a pixel period does not depend on H. tb/README.rst gives every
 run in detail.
 
