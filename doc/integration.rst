@@ -717,9 +717,9 @@ section above describes, reads the flat figures.
 
 The items below are open on release 1.0. The flow has changed for both
 since (*Portumna-DMSR specification*, sections Floorplan and Clocks), and
-so has the RTL, but no release carries the changes, and the current RTL
-(commit 79353fb) has no sign-off verdict yet (specification, section
-Release).
+so has the RTL. No numbered release carries the changes yet; the current
+RTL (commit 79353fb) is signed off at both levels by release run 037
+(specification, section Release).
 
 .. list-table:: Open items
    :header-rows: 1

@@ -2109,5 +2109,10 @@ against flat timing (finding C9 of *Portumna-DMSR design review*).
 runs/027-release-run.rst gives the verdicts and figures.
 
 The last six changes in the table of section RTL freeze came after release
-1.0. The RTL that carries them (commit 79353fb) has no sign-off verdict
-yet, and signoff/pending lists the misses that stand against it.
+1.0. The RTL that carries them (commit 79353fb) is signed off at both
+levels by release run 037 (commit b78deb8's files: SIGNOFF PASS at the
+tile, setup +52.6 ps and hold +6.7 ps, and at the top, setup +12.6 ps and
+hold +7.8 ps), which has no release number yet; signoff/pending lists the
+two own checks that miss on it (the tile's aspect and the tile's views
+against flat timing). runs/037-release-run.rst gives the verdicts and
+figures.

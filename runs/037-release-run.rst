@@ -14,11 +14,22 @@ files it changes:
   register behind the tiles), before the top's synthesis;
 - 907b89f and 7814525 (``make signoff`` in two parts, the top's second ECO
   round retired), with make restarted at the tile's finishing stage and
-  again at the top's placement stage. Every stage before each restart was
-  up to date by content.
+  again at the top's placement stage (the first restart's make ran the
+  side part beside the top with the parent's job slots, which held the
+  top's placement back; 7814525 gives the side part a make of its own);
+- 802293d and b78deb8 (the top's hold round, ``eco_hold``), after the top's
+  sign-off had read hold -3.1 ps at FF on the ECO's result. That sign-off
+  was stopped before its verdict, and make was restarted twice as ``make -o
+  signoff-side signoff-top RUN=037 SIGNOFF_RECORD=1``: the side part (the
+  tile's sign-off and the own checks that read only the tile, the
+  synthesised top or the floorplanned top) had ended, and the new stage
+  changes none of the files that it reads. The first of those restarts ran
+  the hold round of 802293d, which read the flow's SPEF and saw hold at
+  +7.8 ps; it was stopped in its route once the cause below was found.
 
-No stage input differs between 7814525 and the commits after it, so every
-file that the run read is that of 7814525. Figures that rest on the tile's
+Every stage before each restart was up to date by content. No stage input
+differs between b78deb8 and the commits after it, so every file that the
+run's stages read is that of b78deb8, which the hand-off manifest names. Figures that rest on the tile's
 views or on the SRAMs' typical-only Liberty are estimates.
 
 Changes against run 036
@@ -86,4 +97,146 @@ The ECO's repair (``eco_edit``, 68 s), with the SPEF read for each corner::
    eco: 671 new or resized cells
    eco: 4446 nets to route again (changed)
 
-ECO_ROUTE_PENDING
+The ECO's route (``eco``, 3,696 s with its report and GDS) ran in two
+sessions: the first stopped with DRT-1231 in its third iteration
+(``u_merge/gen_chain[2].gen_stage.word[3]`` SI, net ``u_merge/_1830_``),
+and the second routed to 0 markers (6,873, 832, 670, 16, 3, 2, 2, 1, 1, 1,
+1, 1, 1, 0). The hand-off and the top's sign-off followed. Its timing part
+read setup +12.7 ps at SS and hold -3.1 ps at FF, on
+``u_merge/gen_chain[0].gen_stage.word[22]`` to
+``u_merge/gen_chain[1].gen_stage.word[22]``, a path inside the top, and
+flat timing read the same -3.1 ps there.
+
+Hold round
+----------
+
+The ECO's session had timed that path at +21.0 ps. Its capture clock passes
+``clock_tap_9`` and ``clock_tap_25``, whose stage the session put at
+16.8 ps and sign-off at 38.7 ps. The flow names each net that
+``insert_buffer`` makes after its buffer, and reading the routed SPEF the
+timer took such a net's nodes (``clock_tap_25:8``) for pins of the buffer
+(STA-1652), so those clock nets had no wires in the ECO's session (finding
+C14 of *Portumna-DMSR design review*). The top's final files are written
+with those nets renamed (flow/lib/names.tcl), which is why sign-off and
+flat timing see the wires.
+
+The hold round (``eco_hold``, 2,147 s in all) starts from the ECO's result
+with those nets renamed (142 nets and 3 instances) and a SPEF extracted with
+the new names, and read the path as sign-off does::
+
+   eco before repair
+   worst slack max 12.5
+   worst slack min -3.1
+   [INFO RSZ-0046] Found 52 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 54 hold buffers.
+   eco after repair, new wires estimated
+   worst slack max 12.5
+   worst slack min 10.0
+   eco: 54 new or resized cells
+   eco: 356 nets to route again (changed)
+
+Its route ran in one session to 0 markers (833, 327, 316, 2, 0). The flow's
+final report, which still reads the SPEF once, gives setup +12.4 ps.
+
+Sign-off
+--------
+
+Both levels' sign-off with ``--record`` (runs/signoff.csv)::
+
+   SIGNOFF PASS dmsr_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dmsr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+   * - setup at SS (func)
+     - +52.6 ps
+     - +12.6 ps
+   * - hold at FF (func)
+     - +6.7 ps
+     - +7.8 ps
+   * - shift mode setup at SS
+     - (tile sign-off)
+     - +496.9 ps
+   * - clock slew
+     - 20.6 ps
+     - 31.4 ps
+   * - port skew
+     - 18.5 ps
+     - 90.1 ps (limit 50 ps on clk, 500 ps on ring_clk; passes)
+   * - IR drop at the workload
+     - 0.30%
+     - 0.95%
+   * - power at the workload
+     - 40.36 mW
+     - 332.2 mW with the eight tiles
+   * - placed cells
+     - 34,933
+     - 34,626
+   * - DRC markers judged
+     - 0
+     - 0
+   * - mutant survivors
+     - 8 and 91
+     - 19, 90, 98 and 110
+
+The top's DRC part took 2,420 s of its run. Figures that rest on the tile's
+views or on the SRAMs' typical-only Liberty are estimates.
+
+Own checks
+----------
+
+Each own check of ``make signoff`` ran on the run's final files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - check_vt
+     - pass, SLVT 23.0% of 34,933 tile cells and 16.2% of 34,626 top cells
+   * - check_clamps
+     - pass, 1,048 of 1,048
+   * - check_floorplan
+     - aspect fails, 1.568:1 (listed in signoff/pending); utilisation
+       53.01% passes
+   * - check_channels
+     - pass, widest 12.000 um
+   * - scan_shift
+     - pass, tile 2 chains of 2,195 flops; top 20 chains, 41,339 flops
+   * - xstate reload on the synthesised top
+     - pass, 151,353 cycles, no unknown output, 960 blocks in 4 rows of each
+       tile match the model
+   * - clock_report
+     - pass at both corners: tile clk 230.1 ps mean, 36.6 ps skew at SS,
+       144.7 and 33.1 ps at FF; top clk 688.8 and 132.0 ps, ring_clk 641.9
+       and 301.4 ps at SS; top clk 449.5 and 100.8 ps, ring_clk 410.7 and
+       201.3 ps at FF
+   * - flat_timing slow
+     - pass, setup +12.6 ps, hold +15.4 ps
+   * - flat_timing fast
+     - pass, setup +140.1 ps, hold +6.7 ps (inside a tile)
+   * - abstract_check slow
+     - pass, setup, 352 endpoints, views minus flat -7.6 to +5.1 ps
+   * - abstract_check fast
+     - fail (listed in signoff/pending), hold, 420 endpoints, views minus
+       flat -2.3 to +10.6 ps, 6 over the 10 ps margin, the largest at
+       ``u_merge/gen_tile_block[6].word[27]``
+   * - pwr_ok_timing
+     - pass at both corners: bound slack +111.7 ps at SS and +325.9 ps at
+       FF; recovery and removal of ``rail_fall`` +547.3 and +162.4 ps at SS
+   * - ir_scaled (1.25 times the workload)
+     - pass: tile 0.37%; top VDD 1.09%, VDD_TILE 1.29% (1.66% with the
+       tile's own drop), VSS 1.42% (1.77% with the tile's)
+
+Each part of the sign-off wrote its status under build/signoff_status:
+dmsr_tile 0, dmsr_top 0, side 2 (check_floorplan's listed aspect miss),
+top 2 (abstract_check's listed miss at FF).
+
+XSTATE_FINAL_RECORD
+
+runs/top_routed.png and runs/tile_routed.png are the run's routed levels
+(scripts/layout_png.tcl on the final databases).

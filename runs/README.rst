@@ -431,3 +431,16 @@ the same results.
      - 0
      - tile DRC, LVS and routing pass
      - tile 4,780.6 um2 of cells
+   * - 037
+     - both
+     - b78deb8 (release run; started at d4eaa14, flow commits pulled before
+       the stages that read them)
+     - SIGNOFF PASS at both levels on the current design; the top's ECO and
+       a hold round routed to 0 markers; flat timing passes at both
+       corners; record runs/037-release-run.rst
+     - +52.6 (tile, sign-off); +12.6 (top, sign-off); +12.6 (flat)
+     - 0.0
+     - +6.7 (tile, FF); +7.8 (top, FF); +6.7 (flat, FF)
+     - 0
+     - DRC, LVS and routing pass at both levels
+     - tile 4,780.5 and top 4,972.9 um2 of cells
