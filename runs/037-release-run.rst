@@ -236,7 +236,16 @@ Each part of the sign-off wrote its status under build/signoff_status:
 dmsr_tile 0, dmsr_top 0, side 2 (check_floorplan's listed aspect miss),
 top 2 (abstract_check's listed miss at FF).
 
-XSTATE_FINAL_RECORD
+The three four-state runs on the final top netlist with the tiles' RTL
+(``scripts/xstate/reload.sh --netlist build/dmsr_top/final.v``, the
+commands of ``make check-xstate-final``, run by hand in the run's checkout
+after the sign-off, the last two side by side) pass::
+
+   xstate reload: PASS (151353 cycles checked, no unknown output, 960 blocks in 4 rows of each tile match the model)
+   xstate reload: PASS (rail_loss: 256214 cycles checked, no unknown output, registers as the interface gives, 896 blocks of the cut frame matched, then 960 blocks in 4 rows of each tile match the model)
+   xstate reload: PASS (power_down: 257824 cycles checked, no unknown output, registers as the interface gives, 904 blocks of the cut frame matched, then 960 blocks in 4 rows of each tile match the model)
+
+(835 s, and 1,091 s for each of the other two.)
 
 runs/top_routed.png and runs/tile_routed.png are the run's routed levels
 (scripts/layout_png.tcl on the final databases).

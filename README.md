@@ -69,7 +69,7 @@ views are estimates.
 | every tile output clamped | 1,048 clamps | 1,048 of 1,048 | `scripts/check_clamps.py` |
 | `tile_pwr_ok` to the clamps | 1.0 ns | +111.7 ps at SS, +325.9 ps at FF; recovery and removal of `rail_fall` met (+547.3 and +162.4 ps at SS) | `scripts/pwr_ok_timing.tcl` |
 | tile views against flat timing | within 10 ps | setup at SS -7.6 to +5.1 ps (pass); hold at FF -2.3 to +10.6 ps, 6 of 420 endpoints over, a miss listed in signoff/pending | `scripts/abstract_check.tcl` |
-| four-state runs | no control output unknown after reset | the synthesised top with the tiles' RTL passes the reload run (151,353 cycles, 960 blocks in 4 rows of every tile match the model); the runs on the final netlist (`make check-xstate-final`) were not run | `scripts/xstate/reload.sh` |
+| four-state runs | no control output unknown after reset | the final netlist with the tiles' RTL passes the reload run (151,353 cycles, no unknown output, 960 blocks in 4 rows of every tile match the model), the rail loss in mid-frame (256,214 cycles) and the commanded power-down in mid-frame (257,824 cycles), each with the registers as the interface manual gives them and a clean restart; the synthesised top passes the reload run too | `scripts/xstate/reload.sh` |
 | cells | 26,000 a tile and 14,000 the top planned (estimates) | tile 34,933 placed; top 34,626 placed (1,714 hold buffers from the clock stage, 54 from its hold round) | sign-off |
 | bench, coverage, mutants | locked bars | pass at both levels in both levels' sign-off; the top's final netlist passes every gate simulation (24 runs) | sign-off |
 | power at the workload | recorded | tile 40.36 mW; top 332.2 mW with the eight tiles (estimates) | sign-off |
@@ -146,12 +146,14 @@ Closed:
   whose clock nets keep their wires (finding C14); run 037 signs off with
   hold +7.8 ps at the top and flat timing passes at both corners
 - the current design's sign-off: SIGNOFF PASS at both levels in release run
-  037 (above), with every own check of `make signoff` run
+  037 (above), with every own check of `make signoff` run and the three
+  four-state runs on the final netlist (`scripts/xstate/reload.sh`, as
+  `make check-xstate-final` runs them)
 - the top's second ECO round, retired to flow/retired (flow/retired/README.rst
   names the commit at which it runs)
 - the own checks, each seen failing on a bad input (scripts/check_selftest.sh)
 - `make handoff`, with the SDC of every mode, the UPF and a manifest
-- CI: `.ci/run` from a clean clone with an empty HOME, which runs `make test`, passed in CI_SECONDS s at commit CI_COMMIT, beside run 037's sign-off at low priority
+- CI: `.ci/run` from a clean clone with an empty HOME, which runs `make test`, passed in 653 s at commit 1662fa1 (the code of the commits after it is the same), beside run 037's last own checks at low priority
 
 Open (signoff/pending lists each own check's miss with its figure):
 - the tile's aspect: 1.568:1 at the die against 1.6:1 +/- 1%; on the
@@ -167,8 +169,6 @@ Open (signoff/pending lists each own check's miss with its figure):
   timing passes
 - thin margins at sign-off: hold +7.8 ps at the top and +6.7 ps at the tile
   at FF, setup +12.6 ps at the top at SS (run 037)
-- the four-state runs on the routed top (`make check-xstate-final`) were not
-  run on run 037's netlist: XSTATE_FINAL
 - the top's first ECO round still reads the flow's SPEF, in which the clock
   nets named after their buffers have no wires (C14); the hold round after
   it reads a SPEF that keeps them, so the final files are repaired against
