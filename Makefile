@@ -372,25 +372,27 @@ SIGNOFF_CORES := 8
 TILE_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 EARLY_TILE_CORES ?= $(NUM_CORES)
 TEST_JOBS := 8
+BENCH_FAULTS_CORES := 2
 CI := $(BUILD)/ci
 
 .PHONY: test test-model test-checks test-function test-function-tile test-function-top test-flow test-early \
-	test-early-tile test-early-top test-top-synth test-tile-views tile-abstract-floorplan test-layers
+	test-early-tile test-early-top test-top-synth test-tile-views tile-abstract-floorplan test-layers test-bench-faults
 
 # Each part starts as soon as its inputs are there. The thread counts keep the parts that can run
 # together within CI's 15 cores: 4 for the flow's stages and the top's early check, 2 for the tile's
 # early check beside the placement, 7 for the top's function checks, 2 for the tile's, and 1 each
-# for the top's synthesis and the own checks.
+# for the top's synthesis, the own checks and the top bench's fault runs.
 test: NUM_CORES = 4
 test: TOP_CORES = 4
 test: SIGNOFF_CORES = 7
 test: TILE_SIGNOFF_CORES = 2
 test: EARLY_TILE_CORES = 2
+test: BENCH_FAULTS_CORES = 1
 test:
 	$(MAKE) --no-print-directory -k -j$(TEST_JOBS) --output-sync=target \
 		NUM_CORES=$(NUM_CORES) TOP_CORES=$(TOP_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) TILE_SIGNOFF_CORES=$(TILE_SIGNOFF_CORES) \
-		EARLY_TILE_CORES=$(EARLY_TILE_CORES) FLAT_THREADS=1 SCAN_SHIFT_THREADS=1 \
-		test-flow test-early test-function test-checks test-model test-layers
+		EARLY_TILE_CORES=$(EARLY_TILE_CORES) BENCH_FAULTS_CORES=$(BENCH_FAULTS_CORES) FLAT_THREADS=1 SCAN_SHIFT_THREADS=1 \
+		test-flow test-early test-function test-checks test-model test-layers test-bench-faults
 
 test-model:
 	python3 model/gen_cases.py --check
@@ -405,6 +407,10 @@ test-layers: tile-floorplan
 test-checks: proof-rail-fall
 	scripts/check_selftest.sh
 	scripts/xstate/run.sh
+
+# the top bench on each one-line fault of tests/cases/checks/bench/faults.txt
+test-bench-faults:
+	scripts/bench_faults.sh -j $(BENCH_FAULTS_CORES)
 
 test-function: test-function-tile test-function-top
 

@@ -1922,7 +1922,11 @@ is judged by the same rule (finding C1 of *Portumna-DMSR design review*).
    * - ``+test=rail_loss``
      - ``tile_pwr_ok`` low for 50 cycles with blocks in flight, clamps closed
        at once, ERROR[1] and ERROR[2], POWER cleared, no credit and no block
-       while the rail is back, a new power-up
+       while the rail is back, a new power-up, then a loss in POWER_UP and a
+       loss in the tile reset command (found with no lane valid as the fall
+       of ``s_raw_tready[0]``). Each of these two drops the request within
+       four cycles, sets ERROR[1] alone, clears POWER and keeps ``irq``
+       high until ERROR is cleared, and a new power-up follows it
    * - ``+test=rail_glitch``
      - ``tile_pwr_ok`` low for 0.3 of a clk period between two edges and for
        exactly one period, each while streaming and while idle, then for five
@@ -1934,8 +1938,10 @@ is judged by the same rule (finding C1 of *Portumna-DMSR design review*).
        without weights, a full loader (ERROR[3]), a frame that matches
    * - ``+test=errors``
      - every readable top register, framing of ring packets, writes to off
-       tiles (ERROR[2]), a full top loader (ERROR[3]), ``m_rgb_tready`` held
-       low (ERROR[0], DROP_COUNT saturated), TILE_ERROR, ERROR[4]
+       tiles (ERROR[2]), a full top loader (ERROR[3]), ``m_rgb_tready`` low
+       for four cycles (ERROR[0], DROP_COUNT equal to the blocks dropped)
+       and then held low (ERROR[0], DROP_COUNT saturated), TILE_ERROR,
+       ERROR[4]
 
 On the RTL the sign-off mutant runs catch 29 of 30 mutants of each level
 (19 of 20 on the tile's control logic, 17 of 20 on the top's). The six

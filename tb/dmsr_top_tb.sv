@@ -1387,9 +1387,35 @@ module dmsr_top_tb;
     check_clean();
   endtask
 
+  // after a rail loss: ERROR reads 0x2 alone, POWER is cleared and irq is high until ERROR is cleared
+  task automatic loss_flagged(input string loss);
+    expect_register(register_error, 64'h2, 64'h1f);
+    expect_register(register_power, 64'h0, 64'h1);
+    if (!irq)
+      fail($sformatf("no irq after %s", loss));
+    ring_write(target_top, register_error, 64'h2);
+    ring_idle();
+    wait_cycles(50);
+    if (irq)
+      fail("irq high with the tiles off and ERROR cleared");
+  endtask
+
+  // tile_pwr_ok low for 50 cycles from now, with the rail requested and the controller in the state
+  // named: the request falls within four cycles and the loss is flagged
+  task automatic rail_loss_in(input string state);
+    rail_drop = 1'b1;
+    wait_cycles(4);
+    if (tile_pwr_req)
+      fail($sformatf("rail still requested 4 cycles after its loss in %s", state));
+    wait_cycles(46);
+    rail_drop = 1'b0;
+    loss_flagged($sformatf("the rail loss in %s", state));
+  endtask
+
   task automatic run_rail_loss();
     logic [63:0] read;
     int pins;
+    int count;
     bring_up("short");
     start(0, beat_count - 1, 0, 0);
     wait_slot(6 * columns + 4);
@@ -1442,21 +1468,33 @@ module dmsr_top_tb;
     while (!tile_pwr_ok)
       @(negedge clk);
     wait_cycles(8);
-    rail_drop = 1'b1;
-    wait_cycles(4);
-    if (tile_pwr_req)
-      fail("rail still requested 4 cycles after its loss in POWER_UP");
-    wait_cycles(46);
-    rail_drop = 1'b0;
-    expect_register(register_error, 64'h2, 64'h1f);
-    expect_register(register_power, 64'h0, 64'h1);
-    ring_write(target_top, register_error, 64'h2);
-    ring_idle();
+    rail_loss_in("POWER_UP");
 
     // recovery by a new power-up
     power_up();
     irq_allowed = 0;
     abandon_stream(10);
+
+    // A loss in the tile reset command. With no lane valid, s_raw_tready[0] stays high until the
+    // command stops the rounds, which takes it low two cycles into the command's 16, so the rail
+    // falls at once when it does.
+    wait_cycles(20);
+    if (s_raw_tvalid != 0 || !s_raw_tready[0])
+      fail($sformatf("lanes %b valid and s_raw_tready[0] %b before the tile reset command", s_raw_tvalid, s_raw_tready[0]));
+    irq_allowed = 1;
+    ring_write(target_top, register_tile_reset, 64'h1);
+    count = 0;
+    while (s_raw_tready[0] && count < 1000) begin
+      @(negedge clk);
+      count = count + 1;
+    end
+    if (s_raw_tready[0])
+      fail("s_raw_tready[0] still high 1000 cycles after the tile reset command was sent");
+    rail_loss_in("TILE_RESET");
+
+    // recovery by a new power-up
+    power_up();
+    irq_allowed = 0;
     check_clean();
   endtask
 
@@ -1477,16 +1515,8 @@ module dmsr_top_tb;
       fail($sformatf("rail still requested after a %s low pulse of tile_pwr_ok", name));
     if (!tile_pwr_ok)
       fail("rail fell before the checks of the closed clamps");
-    expect_register(register_error, 64'h2, 64'h1f);
-    expect_register(register_power, 64'h0, 64'h1);
     expect_register(register_tile_error, 64'h0, 64'hffff_ffff);
-    if (!irq)
-      fail($sformatf("no irq after a %s low pulse of tile_pwr_ok", name));
-    ring_write(target_top, register_error, 64'h2);
-    ring_idle();
-    wait_cycles(50);
-    if (irq)
-      fail("irq high with the tiles off and ERROR cleared");
+    loss_flagged($sformatf("a %s low pulse of tile_pwr_ok", name));
   endtask
 
   task automatic flag_every_tile();
@@ -1620,10 +1650,26 @@ module dmsr_top_tb;
     check_clean();
   endtask
 
+  // DROP_COUNT equals the blocks dropped, up to its saturation at 255, with ERROR[0] alone, and both
+  // clear with ERROR[0]
+  task automatic drops_counted(input int dropped);
+    logic [63:0] read;
+    ring_read(register_drop_count, read);
+    if (read[7:0] != 8'(dropped > 255 ? 255 : dropped))
+      fail($sformatf("DROP_COUNT %0d after %0d blocks dropped", read[7:0], dropped));
+    expect_register(register_error, 64'h1, 64'h1f);
+    ring_write(target_top, register_error, 64'h1);
+    ring_idle();
+    wait_cycles(50);
+    expect_register(register_error, 64'h0, 64'h1f);
+    expect_register(register_drop_count, 64'h0, 64'hff);
+  endtask
+
   task automatic run_errors();
     logic [63:0] read;
-    int first;
     int gap;
+    int due;
+    int dropped;
     load_case("short");
     reset_all();
 
@@ -1706,9 +1752,27 @@ module dmsr_top_tb;
     wait_armed();
     steady = 1;
 
-    // m_rgb_tready low for a while: held block and dropped blocks
+    // m_rgb_tready low for four cycles from a block of tile 0, which is held while the blocks of
+    // the next tiles are dropped
     irq_allowed = 1;
     start(0, beat_count - 1, 0, 0);
+    wait_slot(6 * columns + 8);
+    due = -1;
+    foreach (expect_word[time_key])
+      if (due < 0 && expect_tile[time_key] == 3'd0 && time_key > cycle + 2)
+        due = time_key;
+    while (cycle < due)
+      @(negedge clk);
+    m_rgb_tready = 1'b0;
+    wait_cycles(4);
+    m_rgb_tready = 1'b1;
+    wait_cycles(20);
+    dropped = blocks_dropped;
+    if (dropped == 0)
+      fail("no block dropped while m_rgb_tready was low for four cycles");
+    drops_counted(dropped);
+
+    // m_rgb_tready low for a while: held block and dropped blocks
     wait_slot(6 * columns + 20);
     @(negedge clk);
     m_rgb_tready = 1'b0;
@@ -1717,15 +1781,10 @@ module dmsr_top_tb;
     finish_stream();
     drain();
     check_blocks(0);
-    if (blocks_dropped <= 255)
-      fail($sformatf("%0d blocks dropped while m_rgb_tready was low, too few to saturate", blocks_dropped));
-    expect_register(register_drop_count, 64'(blocks_dropped > 255 ? 255 : blocks_dropped), 64'hff);
-    expect_register(register_error, 64'h1, 64'h1f);
-    ring_write(target_top, register_error, 64'h1);
-    ring_idle();
-    wait_cycles(50);
-    expect_register(register_error, 64'h0, 64'h1f);
-    expect_register(register_drop_count, 64'h0, 64'hff);
+    dropped = blocks_dropped - dropped;
+    if (dropped <= 255)
+      fail($sformatf("%0d blocks dropped while m_rgb_tready was low, too few to saturate", dropped));
+    drops_counted(dropped);
 
     // a tile error shows in TILE_ERROR
     ring_write(4'h3, address_unmapped, 64'h0);

@@ -152,6 +152,14 @@ Closed:
 - the top's second ECO round, retired to flow/retired (flow/retired/README.rst
   names the commit at which it runs)
 - the own checks, each seen failing on a bad input (scripts/check_selftest.sh)
+- three one-line faults of the top's RTL that passed every CI test: the top
+  bench's rail_loss run now loses the rail inside the tile reset command
+  (the request must fall, ERROR[1] must be set and POWER cleared), and its
+  errors run drops a known number of blocks and reads DROP_COUNT exactly;
+  `make test-bench-faults` (scripts/bench_faults.sh) builds the bench on
+  each fault of tests/cases/checks/bench/faults.txt and requires the run
+  that catches it to fail with its message (tb/README.rst, RTL faults that
+  the top bench catches)
 - `make handoff`, with the SDC of every mode, the UPF and a manifest
 - CI: `.ci/run` from a clean clone with an empty HOME, which runs `make test`, passed in 653 s at commit 1662fa1 (the code of the commits after it is the same), beside run 037's last own checks at low priority
 
@@ -188,6 +196,21 @@ Open (signoff/pending lists each own check's miss with its figure):
   flow/dmsr_tile/eco.tcl names a 20 ps flow hold margin where the tile's is
   10 ps: a change there runs the stages that read the file again, so it
   waits for a run of its own
+- weaknesses found with the tests of the three faults, not mended: the
+  ports cannot show that the rail_loss run's loss lands inside the tile
+  reset command (it rests on `s_raw_tready[0]` falling two cycles into the
+  command's 16); a rail loss in POWER_DOWN is neither specified by the
+  interface manual nor checked, and the RTL does not flag it (no ERROR[1]);
+  the plan closes the clamps for the tile reset command, while the RTL and
+  the interface manual keep them open and hold the tile outputs low by the
+  tile's reset, a departure that the design review table does not record;
+  the drops at the merge's inner stages (`final_drop`, `chain_drop`) need
+  two tiles' blocks in one cycle, which the rounds exclude, so a fault in
+  their count cannot be seen at the ports; with gcc at -O1 one generated
+  file of the top bench (its main process, 14.9 MB) took 25 minutes to
+  compile, so scripts/bench_faults.sh compiles files over 4 MB without
+  optimisation, and the build command that tb/README.rst gives for the top
+  bench has not been timed
 
 ## Building and testing
 
@@ -199,7 +222,7 @@ Python 3 with NumPy and pytest.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: model and case checks, a random front end on the lane logic (`tests/run_lane_forward.sh`: lead and lag bounds and the commit mark on one frame of every lane, 100 seeds, and one bad input), own check self-tests (with the top's routing ranges on the floorplanned tile), the rail-fall proof, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile through global placement with the floorplan check (the placed tile's utilisation within the band from which run 032's tile grew to 53 +/- 0.5% routed, and the die's aspect, whose miss is listed in signoff/pending), and `signoff run --early` at both levels |
+| `make test` | the CI run: model and case checks, a random front end on the lane logic (`tests/run_lane_forward.sh`: lead and lag bounds and the commit mark on one frame of every lane, 100 seeds, and one bad input), own check self-tests (with the top's routing ranges on the floorplanned tile), the top bench on three one-line RTL faults that it must catch (`scripts/bench_faults.sh`), the rail-fall proof, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile through global placement with the floorplan check (the placed tile's utilisation within the band from which run 032's tile grew to 53 +/- 0.5% routed, and the die's aspect, whose miss is listed in signoff/pending), and `signoff run --early` at both levels |
 | `make tile-final`, `make top-final` | each level through routing to GDS; the top takes the routed tile's views, one corner a session |
 | `make signoff` | both levels to GDS and the hand-off, `signoff run` on each and every own check (hours; outside CI): the tile's sign-off and the own checks that read only the tile, the synthesised top or the floorplanned top run one at a time beside the top's later stages, and the top's sign-off runs beside the other own checks after the hand-off; the goal fails if any part failed or did not run, and prints each part's status; `SIGNOFF_RECORD=1` records the verdicts in runs/signoff.csv |
 | `make own-checks` | the own scripts on the routed levels: SLVT share, clamps, floorplan (utilisation routed, aspect of the die), channels, clock report and flat timing (both corners, each run even when the other fails), the tile's views against flat timing, scan shift, four-state netlist run, IR drop at 1.25 times the workload power |
@@ -226,8 +249,9 @@ checks run beside the flow.
 The thread counts suit CI's machine of 15 cores: 4 for the flow's stages
 and the top's early check, 2 for the tile's early check, which runs beside
 the placement, 7 for the top's function checks and 2 for the tile's. The
-top's synthesis and the own checks take one each. On a smaller share of a
-machine they are given on the command line, for example
+top's synthesis, the own checks and the top bench's fault runs take one
+each. On a smaller share of a machine they are given on the command line,
+for example
 `make test TEST_JOBS=3 NUM_CORES=1 TOP_CORES=1 SIGNOFF_CORES=2 TILE_SIGNOFF_CORES=1 EARLY_TILE_CORES=1`
 for four cores. A failing part does not stop the others. Its output
 appears in one piece when it ends, and `make test` then fails.
