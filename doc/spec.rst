@@ -1822,8 +1822,10 @@ tile's power. The top bench (``dmsr_top_tb``) is written from the interface
 manual alone, drives all eight lanes with the stagger and models the PMIC,
 which answers ``tile_pwr_req`` on ``tile_pwr_ok``. Every run ends with
 BENCH PASS or BENCH FAIL. The sign-off tool advises at most 40 seconds for
-all runs of one bench together; the top bench's runs take 71 s, a
-weakness that the README lists. The cases therefore use frames of a few block rows, because the
+all runs of one bench together; the top bench's runs take 71 s in run
+037's sign-off and 57 s in CI at commit db005ed, on a loaded machine, and
+37.6 s in a lone function run at commit 4b31341, a weakness that the
+README lists. The cases therefore use frames of a few block rows, because the
 activity of a pixel period does not depend on H. tb/README.rst gives every
 run in detail.
 

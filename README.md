@@ -161,7 +161,7 @@ Closed:
   that catches it to fail with its message (tb/README.rst, RTL faults that
   the top bench catches)
 - `make handoff`, with the SDC of every mode, the UPF and a manifest
-- CI: `.ci/run` from a clean clone with an empty HOME, which runs `make test`, passed in 653 s at commit 1662fa1 (the code of the commits after it is the same), beside run 037's last own checks at low priority
+- CI: `.ci/run` from a clean clone with an empty HOME, which runs `make test`, passed in 844 s at commit db005ed, the three bench faults caught
 
 Open (signoff/pending lists each own check's miss with its figure):
 - the tile's aspect: 1.568:1 at the die against 1.6:1 +/- 1%; on the
@@ -185,9 +185,11 @@ Open (signoff/pending lists each own check's miss with its figure):
   38.7 ps at sign-off; run 037)
 - six mutants survive (tile 8 and 91 in the draw of commit 8e580d8, top 19,
   90, 98 and 110 in that of commit 802cda9), each explained in tb/README.rst
-- weaknesses found and not mended: the top bench's sign-off runs take 71 s
-  in all against the tool's advice of 40 s, which slows gate simulation and
-  mutants; `duplicates` flags a repeated 9-line block in the top bench's
+- weaknesses found and not mended: the top bench's sign-off runs take
+  more than the tool's advice of 40 s in all when the machine is loaded
+  (71 s in run 037's sign-off, 57 s in CI at db005ed, 37.6 s in a lone
+  `signoff run --only lock,design,bench,coverage,mutants` at 4b31341),
+  which slows gate simulation and mutants; `duplicates` flags a repeated 9-line block in the top bench's
   runs, the argument lines of flow/dmsr_top/eco_route_resume.sh against
   flow/lib/eco_route.sh, and the 9 reroute settings of
   flow/dmsr_top/eco_hold.tcl against flow/dmsr_top/eco.tcl; a front end that stops one lane for a frame stalls
