@@ -159,7 +159,11 @@ Closed:
   `make test-bench-faults` (scripts/bench_faults.sh) builds the bench on
   each fault of tests/cases/checks/bench/faults.txt and requires the run
   that catches it to fail with its message (tb/README.rst, RTL faults that
-  the top bench catches)
+  the top bench catches); every run of the new bench passes on the
+  synthesised top (`signoff run --only gatesim` on the netlist that CI
+  synthesises, commit c12674a: 12 of 13 items, the 13th being the final
+  netlist, which was not built then); the final netlist of run 037 has not
+  been simulated with the new bench
 - `make handoff`, with the SDC of every mode, the UPF and a manifest
 - CI: `.ci/run` from a clean clone with an empty HOME, which runs `make test`, passed in 844 s at commit db005ed, the three bench faults caught
 
